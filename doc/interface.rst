@@ -1,0 +1,408 @@
+Interface
+=========
+
+garonne_sic has four clock domains and five interfaces. Every port is a plain
+scalar or vector, and every data port is registered close to its pin.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - function
+   * - clk_dsp
+     - in
+     - 1
+     - 8.474 ns
+     - south
+     - canceller, resampler and equalizer clock
+   * - clk_fe
+     - in
+     - 1
+     - 81.380 ns
+     - north
+     - front-end clock, FIFO write side
+   * - clk_reg
+     - in
+     - 1
+     - 40.000 ns
+     - south
+     - register port clock
+   * - clk_rec
+     - in
+     - 1
+     - 10.000 ns
+     - west
+     - recording bus clock
+   * - rst_dsp_n, rst_fe_n, rst_reg_n, rst_rec_n
+     - in
+     - 1 each
+     - asynchronous
+     - south, north, south, west
+     - active-low reset of each domain
+   * - fe_valid
+     - in
+     - 1
+     - clk_fe
+     - north
+     - a sample word is present
+   * - fe_data
+     - in
+     - 36
+     - clk_fe
+     - north
+     - {channel[3:0], re[15:0], im[15:0]}
+   * - sym_valid
+     - out
+     - 1
+     - clk_dsp
+     - south
+     - an output word is present
+   * - sym_data
+     - out
+     - 32
+     - clk_dsp
+     - south
+     - {re[15:0], im[15:0]}
+   * - sym_ready
+     - in
+     - 1
+     - clk_dsp
+     - south
+     - the decoder takes the word
+   * - reg_req, reg_write
+     - in
+     - 1 each
+     - clk_reg
+     - south
+     - request, and write (1) or read (0)
+   * - reg_addr
+     - in
+     - 8
+     - clk_reg
+     - south
+     - register index
+   * - reg_wdata
+     - in
+     - 32
+     - clk_reg
+     - south
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - clk_reg
+     - south
+     - acknowledge
+   * - reg_rdata
+     - out
+     - 32
+     - clk_reg
+     - south
+     - read data, valid while reg_ack is high after a read, 0 otherwise
+   * - rec_in
+     - in
+     - 136
+     - clk_rec
+     - west
+     - recording bus from the storage subsystem
+   * - rec_out
+     - out
+     - 136
+     - rec_clk_out
+     - east
+     - recording bus onward
+   * - rec_clk_out
+     - out
+     - 1
+     - clk_rec forwarded
+     - east
+     - clock of rec_out
+   * - scan_en
+     - in
+     - 1
+     - each chain's clock
+     - south
+     - scan shift enable, also opens the regional clock gates
+   * - scan_in, scan_out
+     - in, out
+     - 8 each
+     - each chain's clock
+     - south
+     - scan chains, one bit a chain
+
+Input and output budgets are given as the part of the period that lies
+outside the block, counted from the mean clock arrival at the block's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay
+     - output delay
+   * - fe_valid, fe_data
+     - func
+     - 37 ns of 81.38 ns
+     -
+   * - sym_ready; sym_valid, sym_data
+     - func
+     - 3.4 ns of 8.474 ns
+     - 3.4 ns of 8.474 ns
+   * - reg_req, reg_write, reg_addr, reg_wdata; reg_ack, reg_rdata
+     - func
+     - 22 ns of 40 ns
+     - 20 ns of 40 ns
+   * - rec_in; rec_out against rec_clk_out
+     - func
+     - 5.0 ns of 10 ns
+     - 5.0 ns of 10 ns
+   * - every port
+     - shift
+     - 12 ns of 40 ns
+     - 12 ns of 40 ns
+
+Every input is driven by sg13g2_buf_4 and every output loads 20 fF.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock. A reset of one domain leaves the other domains
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+   * - rst_dsp_n
+     - 500 ns
+     - canceller, equalizer region, symbol FIFO, status counters, settings
+       shadows, FIFO read side, and through synchronizers the FIFO write side
+       and the register side of the settings handshake
+   * - rst_fe_n
+     - 500 ns
+     - FIFO write side, and through a synchronizer the FIFO read side
+   * - rst_reg_n
+     - 250 ns
+     - register file, status snapshot, and through a synchronizer the clk_dsp
+       side of the settings handshake
+   * - rst_rec_n
+     - 50 ns
+     - the recording bus output mask
+
+The minimum lengths cover three cycles of the slowest clock whose side the
+reset clears, plus the reset's own synchronizer. Resets may be asserted in
+any order and together. At power-up every reset is held low for at least
+500 ns while all clocks run.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- fe words presented while either side of the sample FIFO is in reset are
+  discarded;
+- reg_ack stays low while clk_reg logic is in reset, and a request held across
+  the release is answered after it;
+- sym_valid is low while clk_dsp logic is in reset, and the symbol FIFO is
+  emptied;
+- rec_out is 0 while rst_rec_n is low (see Recording bus).
+
+After rst_dsp_n ends, the block clears the tap, residual, reference and
+equalizer memories (about 520 clk_dsp cycles), then waits for one transfer of
+the register set (see Settings transfer). Only then does it read the sample
+FIFO. STATUS.clear_done reads 1 from the first status snapshot after that.
+
+Samples
+-------
+
+A sample set is nine words on fe_data with channels 0 to 8 in this order.
+Channels 0 to 7 are the hydrophones and channel 8 is the projector reference.
+re and im are two's complement. Words are written into a 16-word asynchronous
+FIFO on every clk_fe edge at which fe_valid is 1. A word that finds the FIFO
+full is discarded.
+
+The clk_dsp side reads the FIFO into a staging buffer and checks the order:
+
+- a word with the expected channel is kept, and channel 8 completes the set;
+- a word with channel 0 in the middle of a set discards the partial set and
+  starts a new one;
+- any other channel (out of order, repeated, or above 8) discards the partial
+  set and the word, and words are then discarded until a channel 0 arrives;
+- a FIFO clear by either reset discards the partial set.
+
+DROPPED_SETS counts each discarded partial set once. Words discarded while
+waiting for channel 0 after a discarded set are not counted again.
+
+The staging buffer holds one complete set while the canceller works on the
+previous one. While it holds a waiting set, the FIFO is not read. Sets are
+processed in arrival order. At the nominal rate of one set every 41.67 us
+(4,917 clk_dsp cycles) the FIFO never fills.
+
+Output stream
+-------------
+
+sym_valid and sym_ready follow the usual valid/ready rule: a word moves at a
+clk_dsp edge where both are 1, and sym_data holds while sym_valid is 1 and
+sym_ready is 0. The output passes through a four-word symbol FIFO. A word that
+finds it full is discarded and DROPPED_SYMBOLS counts it.
+
+With CONTROL.out_residual = 0 the stream carries the equalizer's soft
+symbols, one every second resampled sample. With CONTROL.out_residual = 1 it
+carries, for every processed set, the eight canceller residuals in hydrophone
+order 0 to 7, each as {re[15:0], im[15:0]}.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on clk_reg:
+
+1. the host raises reg_req with reg_write, reg_addr and reg_wdata, and holds
+   them until reg_ack rises;
+2. the block raises reg_ack one or more cycles later; for a read, reg_rdata is
+   valid while reg_ack is 1;
+3. the host lowers reg_req;
+4. the block lowers reg_ack in the cycle after it samples reg_req low. The
+   next request may then begin.
+
+Every address is acknowledged. Writes to read-only or unused addresses have no
+effect, and reads of unused addresses return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - function
+   * - 0x00
+     - ID
+     - RO
+     - [31:0]
+     - 0x00534943
+     - block identifier
+   * - 0x01
+     - CONTROL
+     - RW
+     - [0] cancel_en, [1] adapt_en, [2] eq_adapt_en, [3] out_residual
+     - 0x7
+     - subtract the estimate; adapt the canceller taps; adapt the equalizer;
+       send residuals in place of symbols
+   * - 0x02
+     - DCD
+     - RW
+     - [1:0] nu, [7:4] lambda_shift, [11:8] step_exp, [15:12] step_bits
+     - 0x0CA72
+     - updates per group and sample (0 stops updates); forgetting factor
+       1 - 2^-lambda_shift; largest step 2^step_exp tap LSBs; step search
+       depth Mb
+   * - 0x03
+     - LAG_FLOOR
+     - RW
+     - [15:0]
+     - 0x0010
+     - no tap update while lag 0 (real part) is below this value
+   * - 0x04
+     - RATE
+     - RW
+     - [23:0]
+     - 0
+     - resampler rate offset, two's complement, 2^-24 of the input rate
+   * - 0x05
+     - EQ
+     - RW
+     - [3:0] eq_mu_shift
+     - 0x8
+     - equalizer LMS step 2^-eq_mu_shift
+   * - 0x10
+     - SETS
+     - RO
+     - [15:0]
+     - 0
+     - processed sample sets, saturating
+   * - 0x11
+     - DROPPED_SETS
+     - RO
+     - [15:0]
+     - 0
+     - discarded partial sets, saturating
+   * - 0x12
+     - DROPPED_SYMBOLS
+     - RO
+     - [15:0]
+     - 0
+     - output words lost at a full symbol FIFO, saturating
+   * - 0x13
+     - CYCLES
+     - RO
+     - [12:0] last, [28:16] largest
+     - 0
+     - clk_dsp cycles from a complete set to its last tap write
+   * - 0x14
+     - STATUS
+     - RO
+     - [0] clear_done, [1] pending
+     - 0
+     - memories cleared and settings loaded; a write not yet carried to
+       clk_dsp
+
+The exact arithmetic of each field is given in the specification.
+
+Settings transfer
+-----------------
+
+The register file lives on clk_reg. The canceller and equalizer use shadow
+copies on clk_dsp, which are loaded by a handshake that runs continuously.
+The clk_reg side offers the whole register set and waits; the clk_dsp side
+loads it at the next boundary and returns a status snapshot taken in the same
+cycle. A boundary is any clk_dsp cycle in which no sample set is being
+processed, the memories are not being cleared and the equalizer region is
+idle. Settings and status therefore move even when no complete set arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a write while a set is being processed
+     - the set finishes with the old values; the next set uses the new ones
+   * - two writes before one transfer
+     - the later values are carried; STATUS.pending stays 1 until they are
+       loaded
+   * - a write during a transfer in flight
+     - carried by the next transfer
+   * - a write while clk_dsp logic is in reset
+     - acknowledged, and carried by the first transfer after the release
+   * - rst_dsp_n alone
+     - shadows return to reset values; the whole register set is carried
+       again before the first set is processed
+   * - rst_reg_n alone
+     - register file and snapshot return to reset values, the transfer in
+       flight is abandoned, and the reset values are carried at the next
+       boundary
+   * - a status read
+     - returns the snapshot of the last transfer, never a counter in motion;
+       counters never appear to decrease except after a reset
+
+Recording bus
+-------------
+
+rec_in is registered on the west edge and again on the east edge, which
+drives rec_out. A word sampled from rec_in at clk_rec edge t appears on
+rec_out after edge t + 1, so the bus is exactly two cycles long. rec_clk_out
+is clk_rec, forwarded from the east stage's branch of the clock tree.
+
+While rst_rec_n is low, rec_out is 0; it falls as soon as rst_rec_n falls.
+After rst_rec_n rises, the first word shown is the one sampled at the third
+clk_rec edge after the rise; words sampled at the first two edges, while the
+synchronized reset was still asserted, are never shown. The recording bus has
+no other state.
