@@ -1,0 +1,24 @@
+# tools of each step
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# pinned thread counts, so that runs repeat
+LAYOUT_THREADS := 8
+
+# commands for the Makefile and flow/flow.mk
+# SYNTHESIZE OUT_DIR MAC_LANES SDC FILE_LIST writes OUT_DIR/garonne_sic.v and OUT_DIR/stages
+SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
+# LAYOUT SCRIPT runs an OpenROAD Tcl script and exits
+LAYOUT = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit
+# PROVE_EQUAL NETLIST STAGES WORK_DIR MAC_LANES FILE_LIST
+PROVE_EQUAL = tools/eqcheck.sh
+# SIMULATE takes the simulator's file list, model and top options
+SIMULATE = $(SIMULATOR) sim
+
+
+# versions, which the content stamps include
+SYNTHESIS_VERSION = $(shell $(SYNTHESIS_TOOL) --version)
+LAYOUT_VERSION = $(shell $(LAYOUT_TOOL) -version)
+EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE_TOOL) --version)
