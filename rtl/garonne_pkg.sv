@@ -30,6 +30,21 @@ package garonne_pkg;
     logic [3:0]  eq_mu_shift;
   } settings_t;
 
+  // register reset values, also those of the clk_dsp shadows
+  localparam settings_t SETTINGS_RESET = '{
+    cancel_en:    1'b1,
+    adapt_en:     1'b1,
+    eq_adapt_en:  1'b1,
+    out_residual: 1'b0,
+    nu:           2'd2,
+    lambda_shift: 4'd7,
+    step_exp:     4'd10,
+    step_bits:    4'd12,
+    lag_floor:    16'h0010,
+    rate:         24'd0,
+    eq_mu_shift:  4'd8
+  };
+
   // status snapshot, counted on clk_dsp
   typedef struct packed {
     logic [15:0] sets;
