@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+later, by reviewers who had no part in it. Each finding below gives the
+failing case, its severity, the fix taken into the plan, and the test or run
+that covers it. Cases DR-11 to DR-14 come from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-1
+     - high
+     - Taking the largest b gives the smallest step, so a tap of 0.25 needs
+       thousands of updates. A joint complex step overshoots instead: with
+       R_pp = 1 and beta_p = 0.75 + 0.05j the step 1 + j raises the cost and
+       the tap toggles.
+     - Real and imaginary parts are separate coordinates. Each takes the
+       largest step that passes its own test abs(Re beta_p) > a R_pp / 2.
+     - Model check of the directed case and of a 256-tap leakage on all
+       eight hydrophones; bench workload against the model.
+   * - DR-2
+     - medium
+     - Settings shadows inside a gated region see no clock at the sample
+       boundary, so an acknowledged write never takes effect. DCD sweeps also
+       touch filter-region memories.
+     - Shadows are ungated beside the sequencer. Each pass opens every region
+       whose memories or registers it touches.
+     - Bench settings run (each field written at random points); assertion
+       that every memory access happens with its region's gate open.
+   * - DR-3
+     - high
+     - With channels in any order there is no set boundary. A dsp reset in
+       mid-set mixes two samples in every later set.
+     - Channels arrive in the fixed order 0 to 8. A word out of order, a
+       repeat or a FIFO clear drops the partial set and counts it. Each FIFO
+       side is cleared from the other through a synchronizer.
+     - Bench framing run: rst_fe_n and rst_dsp_n at each of the nine word
+       positions, later sets against the model; sign-off crossing check.
+   * - DR-4
+     - medium
+     - After a dsp reset the shadows hold reset values while the register
+       port reads back the written ones. A register reset during a load can
+       split a field.
+     - The whole register set is carried again at the next boundary after
+       either reset. The far side of the handshake is cleared through a
+       synchronizer.
+     - Bench reset runs: non-default settings, each reset alone in mid-traffic,
+       readback against the behaviour in effect.
+   * - DR-5
+     - medium
+     - Recording-bus stages held in reset lose the first two words after
+       every release.
+     - The stages have no reset. The output is forced to 0 by the
+       synchronized reset at the east stage.
+     - Bench recording-bus run with a counting pattern, release at several
+       phases, RTL and netlist.
+   * - DR-6
+     - medium
+     - A clk_dsp counter read directly from clk_reg can return a torn value
+       when several bits change.
+     - Status crosses as a snapshot carried by the settings handshake.
+     - Sign-off crossing check; bench run that stalls sym_ready and reads
+       DROPPED_SYMBOLS at random phases, never decreasing.
+   * - DR-7
+     - high
+     - fe_fifo in a 72.6 um pocket above u_ref is over 100% dense.
+     - The pocket is about 150 um tall and u_ref moves down.
+     - Floorplan and global placement: density of the pocket region and
+       global-route overflow.
+   * - DR-8
+     - medium
+     - SRAM input hold is about 1.0 ns at the slow corner and 0.4 ns at the
+       fast corner, so register-to-SRAM hold fails at both.
+     - SRAM clock pins are balanced with their region's registers, and each
+       data, mask and address input gets a delay cell, counted in the area.
+     - Hold after the clock tree at both corners on every SRAM input, then the
+       sign-off hold items.
+   * - DR-9
+     - medium
+     - Sized from synthesized cells, utilization reaches about 53% once clock,
+       scan-enable, port and hold buffers are added.
+     - The outline is sized from the routed cell area and fixed at RTL freeze.
+     - Utilization script on the routed database.
+   * - DR-10
+     - medium
+     - u_eqs lies outside the macro strips, so straps placed only over the
+       strips leave its supply pins floating.
+     - Metal5 straps over every macro found by query.
+     - check_power_grid on VDD and VSS; sign-off macros, grid and ir checks.
+   * - DR-11
+     - high
+     - With x[n] = j^n, lag 1 = j. Raising tap 0 by a changes e* x[n-1] by
+       -a conj(lag 1). Subtracting lag(k-p) below the diagonal adds error to
+       the residuals, and references with a symmetric spectrum hide it.
+     - The FIR is y = sum conj(h[k]) x[n-k]. Column p of R is conj(lag(k-p))
+       below the diagonal and lag(p-k) above it.
+     - Model check with a reference of asymmetric spectrum; bench workload
+       bit-exact against the model.
+   * - DR-12
+     - high
+     - A quiet reference leaves lag 0 rounded to 0. The step test still passes
+       at the largest step, the column is zero, and the same tap runs away.
+     - No tap update while the real part of lag 0 is below LAG_FLOOR.
+     - Model check with a reference at 1/32 of full scale; bench run against
+       the model.
+   * - DR-13
+     - medium
+     - Recording words sampled while the synchronized reset is still asserted
+       reach rec_out after release.
+     - The output mask is released two clk_rec cycles after the synchronized
+       reset, in step with the data. Assertion stays immediate.
+     - Bench recording-bus run: words sampled during reset never appear.
+   * - DR-14
+     - medium
+     - If settings and status cross only at the start or end of a processed
+       set, a front end that never completes a set freezes both.
+     - A boundary is any clk_dsp cycle with no set being processed, no clear
+       running and the equalizer region idle. The handshake runs then.
+     - Bench run that sends channels 0 to 7 only: DROPPED_SETS is visible and
+       grows, and a settings write is loaded.
