@@ -226,8 +226,9 @@ Samples
 A sample set is nine words on fe_data with channels 0 to 8 in this order.
 Channels 0 to 7 are the hydrophones and channel 8 is the projector reference.
 re and im are two's complement. Words are written into a 16-word asynchronous
-FIFO on every clk_fe edge at which fe_valid is 1. A word that finds the FIFO
-full is discarded.
+FIFO on every clk_fe edge at which fe_valid is 1; the 16 words include the
+one presented to the clk_dsp side. A word that finds the FIFO full is
+discarded.
 
 The clk_dsp side reads the FIFO into a staging buffer and checks the order:
 
@@ -252,7 +253,8 @@ Output stream
 sym_valid and sym_ready follow the usual valid/ready rule: a word moves at a
 clk_dsp edge where both are 1, and sym_data holds while sym_valid is 1 and
 sym_ready is 0. The output passes through a four-word symbol FIFO. A word that
-finds it full is discarded and DROPPED_SYMBOLS counts it.
+finds it full is discarded and DROPPED_SYMBOLS counts it, unless a word
+leaves at the same edge, in which case it is kept.
 
 With CONTROL.out_residual = 0 the stream carries the equalizer's soft
 symbols, one every second resampled sample. With CONTROL.out_residual = 1 it
@@ -389,6 +391,9 @@ idle. Settings and status therefore move even when no complete set arrives.
      - register file and snapshot return to reset values, the transfer in
        flight is abandoned, and the reset values are carried at the next
        boundary
+   * - either reset alone
+     - STATUS.pending returns to 0, because it records writes only; the
+       shadows equal the register file again after the next transfer
    * - a status read
      - returns the snapshot of the last transfer, never a counter in motion;
        counters never appear to decrease except after a reset
