@@ -123,7 +123,8 @@ The hydrophones form two groups, g = 0 (hydrophones 0 to 3) and g = 1
 (hydrophones 4 to 7). A set makes U updates of each group, in the order
 group 0, group 1, group 0, and so on:
 
-- U = DCD.nu when CONTROL.adapt_en is 1 and Re l_0 >= LAG_FLOOR;
+- U = DCD.nu when CONTROL.adapt_en is 1, step_bits is not 0 and
+  Re l_0 >= LAG_FLOOR;
 - U = 0 otherwise (lag floor, see below).
 
 One update of group g does the following, with R_pp = Re l_0:

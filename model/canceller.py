@@ -252,7 +252,7 @@ class Canceller:
     def updates(self):
         """Updates per group for the current set."""
         s = self.settings
-        if not s.adapt_en or self.lag_re[0] < s.lag_floor:
+        if not s.adapt_en or s.step_count() == 0 or self.lag_re[0] < s.lag_floor:
             return 0
         return s.nu
 
