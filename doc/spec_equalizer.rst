@@ -206,3 +206,30 @@ channels. The delay pointer advances before each resampled sample is
 written, so u_h,k lies in slot (pointer - k) mod 8. The history pointer
 advances after each sample set, so x[n] lies in slot (pointer) mod 4 while set
 n is processed.
+
+Processing time
+---------------
+
+The region works on one sample set at a time, after the canceller has
+written the set's eight residuals, and the resampler and equalizer share
+u_eqs in turn. The equalizer reads each coefficient and delay word once for
+the filter and once more for the update, so it runs at the memory's rate of
+one access a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - work
+     - clk_dsp cycles
+   * - resampled sample, eight channels
+     - 80
+   * - soft symbol, filter and decision
+     - 167
+   * - LMS update of 80 coefficients
+     - 244
+   * - longest set: two resampled samples and an adapted symbol
+     - 574
+   * - set in residual mode
+     - 11
+   * - clear, one word a cycle
+     - 256
