@@ -32,19 +32,17 @@ module resampler (
   logic [6:0]  cycle;
   logic [2:0]  write_pointer;
 
-  // schedule: window w = cycle[6:3] computes channel w - 1 and reads channel w
+  // window w = cycle[6:3] reads channel w, computes channel w - 1 and writes channel w - 2
   logic [3:0] window;
   logic [2:0] offset;
   logic       reading_window;
   logic       computing_window;
-  logic       finishing_window;
   logic       writing_window;
 
   assign window           = cycle[6:3];
   assign offset           = cycle[2:0];
   assign reading_window   = (state == RUN) && (window <= 4'd7);
   assign computing_window = (state == RUN) && (window >= 4'd1) && (window <= 4'd8);
-  assign finishing_window = (state == RUN) && (window >= 4'd2);
   assign writing_window   = (state == RUN) && (window >= 4'd2);
 
   // control
@@ -150,49 +148,36 @@ module resampler (
     end
   end
 
-  // polynomial coefficients, six times scaled
-  logic signed [15:0] x0_re;
-  logic signed [15:0] x0_im;
-  logic signed [15:0] x1_re;
-  logic signed [15:0] x1_im;
-  logic signed [15:0] x2_re;
-  logic signed [15:0] x2_im;
-  logic signed [15:0] x3_re;
-  logic signed [15:0] x3_im;
+  // polynomial coefficients, six times scaled, real parts at offset 7 and imaginary parts at offset 0
+  logic               real_part;
+  logic signed [15:0] s0;
+  logic signed [15:0] s1;
+  logic signed [15:0] s2;
+  logic signed [15:0] s3;
 
-  assign x0_re = x0[31:16];
-  assign x0_im = x0[15:0];
-  assign x1_re = x1[31:16];
-  assign x1_im = x1[15:0];
-  assign x2_re = x2[31:16];
-  assign x2_im = x2[15:0];
-  assign x3_re = x3[31:16];
-  assign x3_im = x3[15:0];
+  assign real_part = offset == 3'd7;
+  assign s0        = real_part ? x0[31:16] : x0[15:0];
+  assign s1        = real_part ? x1[31:16] : x1[15:0];
+  assign s2        = real_part ? x2[31:16] : x2[15:0];
+  assign s3        = real_part ? x3[31:16] : x3[15:0];
 
-  function automatic logic signed [18:0] cubic(input logic signed [15:0] s0, input logic signed [15:0] s1,
-                                               input logic signed [15:0] s2, input logic signed [15:0] s3);
-    logic signed [18:0] outer;
-    logic signed [18:0] inner;
-    outer = 19'(s3) - 19'(s0);
-    inner = 19'(s1) - 19'(s2);
-    return outer + (inner <<< 1) + inner;
-  endfunction
+  logic signed [18:0] outer;
+  logic signed [18:0] inner;
+  logic signed [19:0] pair;
+  logic signed [19:0] twice_s1;
+  logic signed [19:0] twice_s2;
+  logic signed [18:0] cubic;
+  logic signed [19:0] quadratic;
+  logic signed [19:0] linear;
 
-  function automatic logic signed [19:0] quadratic(input logic signed [15:0] s0, input logic signed [15:0] s1,
-                                                   input logic signed [15:0] s2);
-    logic signed [19:0] sum;
-    logic signed [19:0] middle;
-    sum    = 20'(s0) + 20'(s2);
-    middle = 20'(s1) <<< 1;
-    return (sum <<< 1) + sum - (middle <<< 1) - middle;
-  endfunction
-
-  function automatic logic signed [19:0] linear(input logic signed [15:0] s0, input logic signed [15:0] s1,
-                                                input logic signed [15:0] s2, input logic signed [15:0] s3);
-    logic signed [19:0] twice_s2;
-    twice_s2 = 20'(s2) <<< 1;
-    return (twice_s2 <<< 1) + twice_s2 - (20'(s0) <<< 1) - (20'(s1) <<< 1) - 20'(s1) - 20'(s3);
-  endfunction
+  assign outer     = 19'(s3) - 19'(s0);
+  assign inner     = 19'(s1) - 19'(s2);
+  assign pair      = 20'(s0) + 20'(s2);
+  assign twice_s1  = 20'(s1) <<< 1;
+  assign twice_s2  = 20'(s2) <<< 1;
+  assign cubic     = outer + (inner <<< 1) + inner;
+  assign quadratic = (pair <<< 1) + pair - (twice_s1 <<< 1) - twice_s1;
+  assign linear    = (twice_s2 <<< 1) + twice_s2 - (20'(s0) <<< 1) - twice_s1 - 20'(s1) - 20'(s3);
 
   logic signed [18:0] a3_re;
   logic signed [18:0] a3_im;
@@ -204,17 +189,17 @@ module resampler (
   logic signed [15:0] node_im;
 
   always_ff @(posedge clk) begin
-    if (reading_window && (offset == 3'd7)) begin
-      a3_re <= cubic(x0_re, x1_re, x2_re, x3_re);
-      a3_im <= cubic(x0_im, x1_im, x2_im, x3_im);
+    if (reading_window && real_part) begin
+      a3_re   <= cubic;
+      a2_re   <= quadratic;
+      a1_re   <= linear;
+      node_re <= s1;
     end
     if (computing_window && (offset == 3'd0)) begin
-      a2_re   <= quadratic(x0_re, x1_re, x2_re);
-      a2_im   <= quadratic(x0_im, x1_im, x2_im);
-      a1_re   <= linear(x0_re, x1_re, x2_re, x3_re);
-      a1_im   <= linear(x0_im, x1_im, x2_im, x3_im);
-      node_re <= x1_re;
-      node_im <= x1_im;
+      a3_im   <= cubic;
+      a2_im   <= quadratic;
+      a1_im   <= linear;
+      node_im <= s1;
     end
   end
 
@@ -273,7 +258,7 @@ module resampler (
   logic               finish_im;
 
   assign finish_re    = computing_window && (offset == 3'd7);
-  assign finish_im    = finishing_window && (offset == 3'd0);
+  assign finish_im    = writing_window && (offset == 3'd0);
   assign fraction     = 18'(product >>> 17) + 18'(product[16]);
   assign node         = finish_im ? node_im : node_re;
   assign interpolated = 19'(node) + 19'(fraction);
