@@ -144,14 +144,15 @@ One update of group g does the following, with R_pp = Re l_0:
    no candidate is not changed. Steps below one tap LSB are never tried.
 3. Taps. h_i[p] re = sat_16(h_i[p] re + s_re 2^t_re), and likewise for the
    imaginary part with s_im and t_im.
-4. Residuals. For every k, with R[k][p] = c_re + j c_im:
+4. Residuals. For every k, with l = l_abs(k-p) and sigma = -1 for k >= p
+   and +1 for k < p (the conjugate of R[k][p]):
 
-     Re r_i[k] = sat_24(Re r_i[k] - s_re shift(c_re, t_re - 7) + s_im shift(c_im, t_im - 7))
+     Re r_i[k] = sat_24(Re r_i[k] - s_re shift(Re l, t_re - 7) + s_im sigma shift(Im l, t_im - 7))
 
-     Im r_i[k] = sat_24(Im r_i[k] - s_re shift(c_im, t_re - 7) - s_im shift(c_re, t_im - 7))
+     Im r_i[k] = sat_24(Im r_i[k] - s_re sigma shift(Im l, t_re - 7) - s_im shift(Re l, t_im - 7))
 
-   where a term whose part took no step is 0. Each shifted value is formed
-   before its sign is applied.
+   where a term whose part took no step is 0. The signs are applied after
+   the shift, so each shifted value is of the lag as stored.
 
 The shift of -7 aligns the units: a tap step of 2^t LSBs (2^(t-15)) times a
 lag of 2^23 product units gives 2^(t+8) product units, which are 2^(t-7)

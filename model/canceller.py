@@ -108,6 +108,46 @@ def pack(re, im):
     return ((int(re) & 0xFFFF) << 16) | (int(im) & 0xFFFF)
 
 
+class Framing:
+    """Set framing of the staging buffer; counts discarded partial sets."""
+
+    def __init__(self):
+        self.expected = 0
+        self.discarding = False
+        self.words = [None] * 9
+        self.dropped_sets = 0
+
+    def fifo_clear(self):
+        if self.expected != 0:
+            self.dropped_sets += 1
+        self.expected = 0
+        self.discarding = False
+
+    def feed(self, channel, word):
+        """Take one FIFO word; returns the nine words of a completed set, else None."""
+        if self.discarding:
+            if channel == 0:
+                self.discarding = False
+                self.words[0] = word
+                self.expected = 1
+            return None
+        if channel == self.expected:
+            self.words[channel] = word
+            if channel == 8:
+                self.expected = 0
+                return list(self.words)
+            self.expected += 1
+            return None
+        self.dropped_sets += 1
+        if channel == 0:
+            self.words[0] = word
+            self.expected = 1
+        else:
+            self.expected = 0
+            self.discarding = True
+        return None
+
+
 @dataclass
 class Step:
     """Step of one part of a tap: 2^exponent tap LSBs with a sign."""
@@ -219,7 +259,11 @@ class Canceller:
         s = self.settings
         p = self.leading_coordinate(group)
         lag0 = int(self.lag_re[0])
-        column_re, column_im = self.column(p)
+        k = np.arange(TAPS)
+        distance = np.abs(k - p)
+        lag_re = self.lag_re[distance]
+        lag_im = self.lag_im[distance]
+        conjugate = np.where(k >= p, -1, 1)
         entry = {"group": group, "p": p, "steps": [], "before": [], "after": []}
         for hydrophone in range(group * GROUP_SIZE, (group + 1) * GROUP_SIZE):
             r_re = self.res_re[hydrophone]
@@ -232,15 +276,15 @@ class Canceller:
             new_im = r_im.copy()
             if step_re is not None:
                 amount = step_re.exponent + RESIDUAL_ALIGN
-                new_re -= step_re.sign * shift(column_re, amount)
-                new_im -= step_re.sign * shift(column_im, amount)
+                new_re -= step_re.sign * shift(lag_re, amount)
+                new_im -= step_re.sign * conjugate * shift(lag_im, amount)
                 self.tap_re[hydrophone, p] = saturate(
                     self.tap_re[hydrophone, p] + step_re.sign * (1 << step_re.exponent),
                     SAMPLE_BITS)
             if step_im is not None:
                 amount = step_im.exponent + RESIDUAL_ALIGN
-                new_re += step_im.sign * shift(column_im, amount)
-                new_im -= step_im.sign * shift(column_re, amount)
+                new_re += step_im.sign * conjugate * shift(lag_im, amount)
+                new_im -= step_im.sign * shift(lag_re, amount)
                 self.tap_im[hydrophone, p] = saturate(
                     self.tap_im[hydrophone, p] + step_im.sign * (1 << step_im.exponent),
                     SAMPLE_BITS)

@@ -302,12 +302,14 @@ module garonne_sic
   logic [31:0] lag_kept;
   logic [31:0] lag_next;
 
+  // l - rnd(l, L) = l + ~(h >>> 1) + !h[0] with h = 2 l >>> L
   function automatic logic [15:0] kept_share(input logic signed [15:0] lag, input logic [3:0] shift);
     logic signed [16:0] doubled;
-    logic signed [17:0] incremented;
+    logic signed [16:0] halved;
     doubled = {lag, 1'b0};
-    incremented = 18'(doubled >>> shift) + 18'sd1;
-    return lag - 16'(incremented >>> 1);
+    doubled = doubled >>> shift;
+    halved = doubled >>> 1;
+    return lag + ~halved[15:0] + 16'(!doubled[0]);
   endfunction
 
   function automatic logic [15:0] saturate16(input logic signed [17:0] value);

@@ -23,92 +23,90 @@ module update_lane (
   output logic [47:0] result
 );
 
-  logic signed [23:0] entry_re;
-  logic signed [23:0] entry_im;
-  logic signed [16:0] column_re;
-  logic signed [16:0] column_im;
+  // first stage: shifts and the signs of the terms, as inverted values and carries
+  // shift(v, t - 7) is (v * 2^9 >>> (15 - t)) >>> 1, and the forgetting term
+  // rnd(r, L) is (h >>> 1) + h[0] with h = 2 r >>> L, so one shifter serves both
+  logic signed [24:0] shared_re_in;
+  logic signed [24:0] shared_im_in;
+  logic [3:0]         shared_amount;
+  logic signed [24:0] shared_re_out;
+  logic signed [24:0] shared_im_out;
+  logic signed [24:0] cross_re_out;
+  logic signed [24:0] cross_im_out;
 
-  assign entry_re = entry[47:24];
-  assign entry_im = entry[23:0];
-  assign column_re = 17'(signed'(lag[31:16]));
-  assign column_im = conjugate ? -17'(signed'(lag[15:0])) : 17'(signed'(lag[15:0]));
+  assign shared_re_in = forget ? {entry[47:24], 1'b0} : {lag[31:16], 9'd0};
+  assign shared_im_in = forget ? {entry[23:0], 1'b0} : {lag[15:0], 9'd0};
+  assign shared_amount = forget ? lambda_shift : ~step_re_exponent;
+  assign shared_re_out = shared_re_in >>> shared_amount;
+  assign shared_im_out = shared_im_in >>> shared_amount;
+  assign cross_re_out = signed'({lag[31:16], 9'd0}) >>> ~step_im_exponent;
+  assign cross_im_out = signed'({lag[15:0], 9'd0}) >>> ~step_im_exponent;
 
-  // shift(c, t - 7) as (c * 2^8) >>> (15 - t), rounded toward minus infinity
-  function automatic logic signed [24:0] scale(input logic signed [16:0] value, input logic [3:0] exponent);
-    logic signed [24:0] widened;
-    widened = {value, 8'd0};
-    return widened >>> (4'd15 - exponent);
-  endfunction
-
-  // rnd(r, L) = ((2 r >>> L) + 1) >>> 1
-  function automatic logic signed [23:0] rounded_share(input logic signed [23:0] value, input logic [3:0] shift);
-    logic signed [24:0] doubled;
-    logic signed [24:0] shifted;
-    logic signed [25:0] incremented;
-    doubled = {value, 1'b0};
-    shifted = doubled >>> shift;
-    incremented = 26'(shifted) + 26'sd1;
-    return 24'(incremented >>> 1);
-  endfunction
-
-  function automatic logic signed [25:0] signed_term(input logic signed [24:0] value, input logic enable, input logic negate);
+  function automatic logic [25:0] signed_operand(input logic signed [24:0] shifted, input logic enable, input logic invert);
+    logic [25:0] widened;
+    widened = 26'(shifted >>> 1);
     if (!enable) begin
       return '0;
     end
-    return negate ? -26'(value) : 26'(value);
+    return invert ? ~widened : widened;
   endfunction
 
-  // r_re -= s_re shift(c_re) - s_im shift(c_im), r_im -= s_re shift(c_im) + s_im shift(c_re)
-  logic signed [25:0] next_re_first;
-  logic signed [25:0] next_re_second;
-  logic signed [25:0] next_im_first;
-  logic signed [25:0] next_im_second;
+  // Re r -= s_re P - s_im sigma Q, Im r -= s_re sigma U + s_im V
+  logic negate_re_first;
+  logic negate_re_second;
+  logic negate_im_first;
+  logic negate_im_second;
 
-  always_comb begin
-    next_re_first = '0;
-    next_re_second = '0;
-    next_im_first = '0;
-    next_im_second = '0;
-    if (forget) begin
-      next_re_first = -26'(rounded_share(entry_re, lambda_shift));
-      next_im_first = -26'(rounded_share(entry_im, lambda_shift));
-    end else if (column) begin
-      next_re_first = signed_term(scale(column_re, step_re_exponent), step_re_valid, !step_re_negative);
-      next_re_second = signed_term(scale(column_im, step_im_exponent), step_im_valid, step_im_negative);
-      next_im_first = signed_term(scale(column_im, step_re_exponent), step_re_valid, !step_re_negative);
-      next_im_second = signed_term(scale(column_re, step_im_exponent), step_im_valid, !step_im_negative);
-    end
-  end
+  assign negate_re_first = forget || (step_re_valid && !step_re_negative);
+  assign negate_re_second = step_im_valid && (step_im_negative ^ conjugate);
+  assign negate_im_first = forget || (step_re_valid && !(step_re_negative ^ conjugate));
+  assign negate_im_second = step_im_valid && !step_im_negative;
 
-  // first stage
-  logic signed [23:0] held_re;
-  logic signed [23:0] held_im;
-  logic signed [25:0] first_re;
-  logic signed [25:0] second_re;
-  logic signed [25:0] first_im;
-  logic signed [25:0] second_im;
-  logic               add_term;
+  logic enable_first;
+  logic enable_re_second;
 
+  assign enable_first = forget || (column && step_re_valid);
+  assign enable_re_second = column && step_im_valid;
+
+  logic [23:0] held_re;
+  logic [23:0] held_im;
+  logic [25:0] first_re;
+  logic [25:0] second_re;
+  logic [25:0] first_im;
+  logic [25:0] second_im;
+  logic        carry_re_first;
+  logic        carry_re_second;
+  logic        carry_im_first;
+  logic        carry_im_second;
+  logic        add_term;
+
+  // the forgetting carry !h[0] completes -rnd(r, L) = ~(h >>> 1) + !h[0]
   always_ff @(posedge clk) begin
-    held_re <= entry_re;
-    held_im <= entry_im;
-    first_re <= next_re_first;
-    second_re <= next_re_second;
-    first_im <= next_im_first;
-    second_im <= next_im_second;
+    held_re <= entry[47:24];
+    held_im <= entry[23:0];
+    first_re <= signed_operand(shared_re_out, enable_first, negate_re_first);
+    first_im <= signed_operand(shared_im_out, enable_first, negate_im_first);
+    second_re <= signed_operand(cross_im_out, enable_re_second, negate_re_second);
+    second_im <= signed_operand(cross_re_out, enable_re_second, negate_im_second);
+    carry_re_first <= forget ? !shared_re_out[0] : enable_first && negate_re_first;
+    carry_im_first <= forget ? !shared_im_out[0] : enable_first && negate_im_first;
+    carry_re_second <= enable_re_second && negate_re_second;
+    carry_im_second <= enable_re_second && negate_im_second;
     add_term <= forget;
   end
 
   // second stage
-  logic signed [25:0] third_re;
-  logic signed [25:0] third_im;
+  logic [25:0]        third_re;
+  logic [25:0]        third_im;
   logic signed [27:0] sum_re;
   logic signed [27:0] sum_im;
 
   assign third_re = add_term ? 26'(signed'(term[35:18])) : second_re;
   assign third_im = add_term ? 26'(signed'(term[17:0])) : second_im;
-  assign sum_re = 28'(held_re) + 28'(first_re) + 28'(third_re);
-  assign sum_im = 28'(held_im) + 28'(first_im) + 28'(third_im);
+  assign sum_re = 28'(signed'(held_re)) + 28'(signed'(first_re)) + 28'(signed'(third_re))
+                  + 28'(carry_re_first) + 28'(carry_re_second && !add_term);
+  assign sum_im = 28'(signed'(held_im)) + 28'(signed'(first_im)) + 28'(signed'(third_im))
+                  + 28'(carry_im_first) + 28'(carry_im_second && !add_term);
 
   function automatic logic [23:0] saturate24(input logic signed [27:0] value);
     if (value > 28'sd8388607) begin
