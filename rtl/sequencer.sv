@@ -317,7 +317,6 @@ module sequencer
     logic [7:0] k;
     logic [1:0] select;
     logic       last;
-    logic       conjugate;
   } tag_t;
 
   tag_t tag [1:6];
@@ -327,7 +326,7 @@ module sequencer
   assign row_index = 8'(count - 10'(candidates) - 10'd1);
 
   always_comb begin
-    issue = '{op: NONE, k: '0, select: '0, last: 1'b0, conjugate: 1'b0};
+    issue = '{op: NONE, k: '0, select: '0, last: 1'b0};
     case (state)
       REFERENCE: begin
         if (!count[0] && count <= 10'd510) begin
@@ -358,7 +357,6 @@ module sequencer
           issue.k = row_index;
           issue.select = {1'b0, pass[0]};
           issue.last = row_index == 8'd255;
-          issue.conjugate = row_index >= coordinate;
         end
       end
       default: begin
@@ -369,7 +367,7 @@ module sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 1; i < 7; i++) begin
-        tag[i] <= '{op: NONE, k: '0, select: '0, last: 1'b0, conjugate: 1'b0};
+        tag[i] <= '{op: NONE, k: '0, select: '0, last: 1'b0};
       end
     end else begin
       tag[1] <= issue;
@@ -524,7 +522,7 @@ module sequencer
   end
 
   assign lane_column = tag[3].op == TAG_ROW;
-  assign lane_conjugate = tag[3].conjugate;
+  assign lane_conjugate = tag[3].k >= coordinate;
   assign fetch = issue.op == TAG_FETCH;
   assign fetch_group = issue.select[0];
   assign fetched = tag[3].op == TAG_FETCH;
