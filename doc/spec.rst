@@ -263,8 +263,8 @@ any other channel is discarded with every word after it up to the next
 channel 0 (Interface, section Samples). A word other than channel 0 that arrives when no set is in
 progress is treated the same way. Each discarded partial set, and each such
 run of stray words, adds one to DROPPED_SETS, which saturates at 65,535. A
-FIFO clear discards the partial set in the same way, and a clear with no set
-in progress adds nothing.
+FIFO clear discards the partial set, counted once if a set was in progress,
+and returns the framing to its state after reset.
 
 A complete set waits in the staging buffer until the canceller is free. It
 is then copied to the working registers in one cycle, and the staging buffer
@@ -283,41 +283,83 @@ the passes run one after another. The passes of one set are:
      - regions
      - count
      - cycles each
-   * - reference: read word j, write word j with x[n-j] and the new l_j
+   * - take: the set is copied from the staging buffer
+     - filter
+     - 1
+     - 1
+   * - reference: word j read in cycle 2j and written back five cycles
+       later with x[n-j] and the new l_j
      - filter
      - 1
      - 516
-   * - FIR: MAC_LANES hydrophones in lockstep, taps and history read once
+   * - FIR: MAC_LANES hydrophones in lockstep, history and taps read once
        a cycle, then e of each
      - filter
-     - ceil(8 / MAC_LANES)
+     - R = ceil(8 / MAC_LANES)
      - 256
    * - correlation: two hydrophones of one group, rows written with bit
        masks; the second pass of a group also finds p
      - filter, update
      - 4
-     - 256
-   * - DCD update of one group: read row p and choose the steps, then one
-       row a cycle with lag abs(k-p), tap p written at the end; finds the
-       next p
+     - 256, and 2 more after the last
+   * - DCD update of one group: read row p, B cycles of step search, then
+       one row a cycle with lag abs(k-p); tap p is read after the last row
+       and written with it
      - filter, update
-     - 2 U
+     - 2U
      - 257 + B
 
-The passes follow each other without a gap, because each pass reads only
-rows that the previous passes have written. A MAC lane takes hydrophone
+B = min(step_bits, step_exp + 1) is the number of candidate steps. The
+passes follow each other without a gap, because each pass reads only rows
+that the passes before it have written. A MAC lane takes hydrophone
 r MAC_LANES + l in FIR round r. With three lanes a correlation pass still
 covers two hydrophones, since a pass must stay inside one residual group.
 
 Cycle count
 -----------
 
-CYCLES.last counts the clk_dsp cycles from the cycle in which the set is
-taken from the staging buffer to the cycle of its last write, which is the
-tap write of the last update, or the last residual write when U = 0.
+CYCLES.last counts the clk_dsp cycles from the take cycle to the cycle of
+the set's last memory write, both included. The last write is the tap write
+of the last update, which falls in the same cycle as the last residual
+write, or the last residual write of the correlation passes when U = 0. It
+comes five cycles after the last row is issued, so
+
+  CYCLES.last = 1548 + 256 R + 2 U (257 + B)
+
+.. list-table::
+   :header-rows: 1
+
+   * - MAC_LANES
+     - U = 0
+     - U = 1
+     - U = 2
+     - U = 3
+   * - 2, B = 11 (reset values)
+     - 2,572
+     - 3,108
+     - 3,644
+     - 4,180
+   * - 2, B = 15 (largest)
+     - 2,572
+     - 3,116
+     - 3,660
+     - 4,204
+   * - 3, B = 11
+     - 2,316
+     - 2,852
+     - 3,388
+     - 3,924
+   * - 3, B = 15
+     - 2,316
+     - 2,860
+     - 3,404
+     - 3,948
+
 CYCLES.largest holds the largest value since reset. Both saturate at 8,191.
-The count does not include the handoff to the equalizer region that
-follows.
+Six cycles after the set's last row is issued the pipeline is empty and the
+set is counted in SETS. The handoff that follows takes ten cycles when the
+equalizer region is idle, so every setting stays within the sample period
+of 4,917 cycles.
 
 Handoff to the equalizer region
 -------------------------------
@@ -335,10 +377,13 @@ Region clocks
 A region's gate opens one cycle before the region's first active edge, and
 each pass opens every region whose memories or registers it touches. The
 filter region (MAC lanes, working registers, u_ref, u_tap0, u_tap1) is open
-from the cycle in which a set is taken until its last write. The update
-region (update lanes, DCD control, u_res0 to u_res5) is open from the first
-correlation pass until the last write. Every memory access happens with its
-region's gate open, and the testbench asserts it.
+from the take cycle until the pipeline is empty, six cycles after the last
+row is issued. The update region (update lanes, DCD control, u_res0 to
+u_res5) is open over the same span from the first correlation pass. The
+memory command registers sit in their region and return to idle at the
+last access, so no access is left pending when a gate closes. Every memory
+access happens with its region's gate open, and assertions in the RTL check
+it at every clk_dsp edge.
 
 Reset
 -----

@@ -187,6 +187,7 @@ class Canceller:
         self.res_im = np.zeros((HYDROPHONES, TAPS), dtype=np.int64)
         self.error = [(0, 0)] * HYDROPHONES
         self.update_log = []
+        self.last_updates = 0
         self.sets = 0
 
     # debugging access
@@ -300,6 +301,12 @@ class Canceller:
             return 0
         return s.nu
 
+    def cycles(self, mac_lanes=2):
+        """CYCLES.last of the last processed set (Pass schedule, Cycle count)."""
+        rounds = -(-HYDROPHONES // mac_lanes)
+        return (1548 + 256 * rounds
+                + 2 * self.last_updates * (257 + self.settings.step_count()))
+
     def process_set(self, words):
         """Process the nine words of one set; returns eight (re, im) residuals."""
         if len(words) != 9:
@@ -312,7 +319,8 @@ class Canceller:
         for h in range(HYDROPHONES):
             self.correlation_pass(h, *self.error[h])
         self.update_log = []
-        for _ in range(self.updates()):
+        self.last_updates = self.updates()
+        for _ in range(self.last_updates):
             for group in range(GROUPS):
                 self.update_log.append(self.dcd_update(group))
         self.sets += 1
