@@ -192,7 +192,11 @@ module garonne_sic
   sequencer #(.MAC_LANES(MAC_LANES)) u_sequencer (
     .clk               (clk_dsp),
     .rst_n             (dsp_rst_n),
-    .settings          (settings),
+    .adapt_en          (settings.adapt_en),
+    .nu                (settings.nu),
+    .step_exp          (settings.step_exp),
+    .step_bits         (settings.step_bits),
+    .lag_floor         (settings.lag_floor),
     .settings_load     (settings_load),
     .boundary          (boundary),
     .fifo_valid        (fifo_valid),
@@ -305,11 +309,11 @@ module garonne_sic
   // l - rnd(l, L) = l + ~(h >>> 1) + !h[0] with h = 2 l >>> L
   function automatic logic [15:0] kept_share(input logic signed [15:0] lag, input logic [3:0] shift);
     logic signed [16:0] doubled;
-    logic signed [16:0] halved;
+    logic signed [15:0] halved;
     doubled = {lag, 1'b0};
     doubled = doubled >>> shift;
-    halved = doubled >>> 1;
-    return lag + ~halved[15:0] + 16'(!doubled[0]);
+    halved = 16'(doubled >>> 1);
+    return lag + ~halved + 16'(!doubled[0]);
   endfunction
 
   function automatic logic [15:0] saturate16(input logic signed [17:0] value);
@@ -418,11 +422,13 @@ module garonne_sic
     logic [31:0] lane_sample;
     logic [1:0]  fir_hydrophone;
     logic [2:0]  pair_hydrophone;
+    logic [2:0]  round_hydrophone;
 
     assign fir_hydrophone = 2'(int'(mac_select) * MAC_LANES + l);
     assign pair_hydrophone = 3'(2 * int'(mac_select) + l);
     assign lane_tap = fir_hydrophone[0] ? tap_rdata[fir_hydrophone[1]][31:0] : tap_rdata[fir_hydrophone[1]][63:32];
-    assign lane_sample = hydrophone_sample[3'(int'(error_round) * MAC_LANES + l)];
+    assign round_hydrophone = 3'(int'(error_round) * MAC_LANES + l);
+    assign lane_sample = hydrophone_sample[round_hydrophone];
 
     always_comb begin
       lane_a = lane_tap;
@@ -453,9 +459,11 @@ module garonne_sic
   // residuals e of the set, written at the end of each FIR round
   always_ff @(posedge clk_filter) begin
     if (error_write) begin
-      for (int l = 0; l < MAC_LANES; l++) begin
-        if (int'(error_round) * MAC_LANES + l < HYDROPHONES) begin
-          residual[3'(int'(error_round) * MAC_LANES + l)] <= lane_error[l];
+      for (int i = 0; i < HYDROPHONES; i++) begin
+        for (int l = 0; l < MAC_LANES; l++) begin
+          if (int'(error_round) * MAC_LANES + l == i) begin
+            residual[i] <= lane_error[l];
+          end
         end
       end
     end

@@ -5,7 +5,11 @@ module sequencer
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  settings_t    settings,
+  input  logic         adapt_en,
+  input  logic [1:0]   nu,
+  input  logic [3:0]   step_exp,
+  input  logic [3:0]   step_bits,
+  input  logic [15:0]  lag_floor,
   input  logic         settings_load,
   output logic         boundary,
 
@@ -185,9 +189,9 @@ module sequencer
   logic       adapt;
 
   // updates per group and the step search length of this set
-  assign adapt = settings.adapt_en && settings.step_bits != 4'd0 && !lag0[15] && lag0 >= settings.lag_floor;
-  assign updates = adapt ? {1'b0, settings.nu} : 3'd0;
-  assign candidates = (settings.step_bits > settings.step_exp) ? 5'(settings.step_exp) + 5'd1 : 5'(settings.step_bits);
+  assign adapt = adapt_en && step_bits != 4'd0 && !lag0[15] && lag0 >= lag_floor;
+  assign updates = adapt ? {1'b0, nu} : 3'd0;
+  assign candidates = (step_bits > step_exp) ? 5'(step_exp) + 5'd1 : 5'(step_bits);
   assign update_length = 10'd257 + 10'(candidates);
 
   always_comb begin
