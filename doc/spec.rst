@@ -358,8 +358,9 @@ comes five cycles after the last row is issued, so
 CYCLES.largest holds the largest value since reset. Both saturate at 8,191.
 Six cycles after the set's last row is issued the pipeline is empty and the
 set is counted in SETS. The handoff that follows takes ten cycles when the
-equalizer region is idle, so every setting stays within the sample period
-of 4,917 cycles.
+equalizer region is idle. The largest count, 4,204 cycles, is within the
+specification's limit of 4,500 cycles, and a set with its drain and handoff
+ends well inside the sample period of 4,917 cycles.
 
 Handoff to the equalizer region
 -------------------------------
@@ -388,8 +389,8 @@ it at every clk_dsp edge.
 Reset
 -----
 
-rst_dsp_n clears the sequencer, the staging buffer, the counters and every
-canceller register. Memory contents survive a reset, so after rst_dsp_n the
+rst_dsp_n returns the sequencer, the staging buffer, the counters and the
+canceller's control registers to their reset state. Memory contents survive a reset, so after rst_dsp_n the
 sequencer writes zero to every word of u_ref, u_tap0, u_tap1 and u_res0 to
 u_res5 (512 cycles, with the filter and update regions open) and starts
 the equalizer region's clear of u_eqs at the same time. The clear takes

@@ -13,7 +13,12 @@ Typical use::
 
 A word is either a 32-bit integer {re[15:0], im[15:0]} or a pair (re, im).
 process_set returns the eight residuals sent to the equalizer region, as
-(re, im) pairs in hydrophone order.
+(re, im) pairs in hydrophone order. After a set, model.cycles(mac_lanes)
+gives its CYCLES.last, and model.update_log lists its DCD updates.
+Framing() applies the set framing rules to a stream of FIFO words and
+counts DROPPED_SETS. Settings.from_registers() decodes CONTROL, DCD and
+LAG_FLOOR; a new Settings may be assigned to model.settings between sets,
+as the shadows load at a boundary.
 """
 
 from dataclasses import dataclass
