@@ -303,7 +303,7 @@ effect, and reads of unused addresses return 0.
      - DCD
      - RW
      - [1:0] nu, [7:4] lambda_shift, [11:8] step_exp, [15:12] step_bits
-     - 0x0CA72
+     - 0x0CA92
      - updates per group and sample (0 stops updates); forgetting factor
        1 - 2^-lambda_shift; largest step 2^step_exp tap LSBs; step search
        depth Mb
@@ -323,7 +323,7 @@ effect, and reads of unused addresses return 0.
      - EQ
      - RW
      - [3:0] eq_mu_shift
-     - 0x8
+     - 0x7
      - equalizer LMS step 2^-eq_mu_shift
    * - 0x10
      - SETS

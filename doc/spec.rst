@@ -197,7 +197,7 @@ settles at P 2^(L-23) and each sample adds about P 2^-23. A reference at
    * - 7
      - 4,096
      - 32
-     - default; too short a window for 256 taps (see Convergence)
+     - too short a window for 256 taps (see Convergence)
    * - 8
      - 8,192
      - 32
@@ -205,7 +205,7 @@ settles at P 2^(L-23) and each sample adds about P 2^-23. A reference at
    * - 9
      - 16,384
      - 32
-     - used by the convergence check
+     - default, and used by the convergence check
    * - 10
      - 32,767
      - 32

@@ -50,13 +50,13 @@ class Settings:
     cancel_en: int = 1
     adapt_en: int = 1
     nu: int = 2
-    lambda_shift: int = 7
+    lambda_shift: int = 9
     step_exp: int = 10
     step_bits: int = 12
     lag_floor: int = 0x10
 
     @classmethod
-    def from_registers(cls, control=0x7, dcd=0x0CA72, lag_floor=0x0010):
+    def from_registers(cls, control=0x7, dcd=0x0CA92, lag_floor=0x0010):
         return cls(
             cancel_en=control & 1,
             adapt_en=(control >> 1) & 1,

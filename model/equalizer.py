@@ -28,7 +28,7 @@ class Settings:
     out_residual: int = 0
     eq_adapt_en: int = 1
     rate: int = 0
-    eq_mu_shift: int = 8
+    eq_mu_shift: int = 7
 
 
 def to_signed(value, bits):

@@ -37,12 +37,12 @@ package garonne_pkg;
     eq_adapt_en:  1'b1,
     out_residual: 1'b0,
     nu:           2'd2,
-    lambda_shift: 4'd7,
+    lambda_shift: 4'd9,
     step_exp:     4'd10,
     step_bits:    4'd12,
     lag_floor:    16'h0010,
     rate:         24'd0,
-    eq_mu_shift:  4'd8
+    eq_mu_shift:  4'd7
   };
 
   // status snapshot, counted on clk_dsp
