@@ -1,0 +1,97 @@
+set design garonne_sic
+
+# kit
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_dir $kit_ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+# the memories are characterized at -55 C for the fast corner, the cells at -40 C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set site CoreSite
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll* sg13g2_fill_* sg13g2_decap_*
+}
+
+# layers
+set signal_layers Metal2-TopMetal1
+set top_routing_layer TopMetal1
+# the kit's own track pitches miss the cell grid, so Metal1 to Metal5 get the site width and a ninth of the row height
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# floorplan
+# memories by their instance paths in the netlist
+set macro_paths {
+  u_tap0 u_tap0
+  u_tap1 u_tap1
+  u_ref  u_ref
+  u_res0 g_res[0].u_res
+  u_res1 g_res[1].u_res
+  u_res2 g_res[2].u_res
+  u_res3 g_res[3].u_res
+  u_res4 g_res[4].u_res
+  u_res5 g_res[5].u_res
+  u_eqs  u_eq_region.u_eqs
+}
+set utilization 0.52
+set aspect 1.6
+# routed cell area in um2: synthesized cells with clock, scan-enable, port and hold buffers
+set cell_area 630000
+set core_margin 10.0
+set macro_halo 10.0
+set fifo_pocket_height 150.0
+set band_height(filter) 300.0
+set band_height(update) 180.0
+set band_height(equalizer) 300.0
+set residual_gap 100.0
+set edge_column 90.0
+
+
+# power grid
+set rail_width 0.44
+set core_strap_width 4.0
+set core_strap_pitch 60.48
+set macro_strap_width 2.0
+set macro_strap_spacing 2.0
+set macro_strap_pitch 20.0
+
+# scan
+set scan_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+# chain number, clock, regional gate; a region that holds two chains is split by location
+set scan_chains {
+  0 clk_dsp u_cg_filter
+  1 clk_dsp u_cg_filter
+  2 clk_dsp u_cg_update
+  3 clk_dsp u_cg_equalizer
+  4 clk_dsp {}
+  5 clk_fe  {}
+  6 clk_reg {}
+  7 clk_rec {}
+}
+set scan_enable scan_en
+set scan_stripe_height 30.0
+
+# placement
+set sequencer_patterns {u_sequencer* u_settings*}
+set fence_density 0.55
+set place_density 0.6
