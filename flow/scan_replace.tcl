@@ -1,0 +1,117 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+array set scan_master $scan_map
+
+# registers by clock
+set registers {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    lappend registers $inst
+    set register_clock([$inst getName]) [lindex [clock_of $inst] 0]
+  }
+}
+
+# reset synchronizers stay plain: shifting them would reset their whole domain or force its outputs
+set plain {}
+foreach inst $registers {
+  set q [$inst findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    continue
+  }
+  foreach load [loads_through_buffers [$q getNet]] {
+    if {[[$load getMTerm] getName] in {RESET_B SET_B}} {
+      set stage $inst
+      while {$stage ne "" && ![info exists reason([$stage getName])]} {
+        set reason([$stage getName]) "reset synchronizer"
+        lappend plain $stage
+        set stage [register_driving [$stage findITerm D]]
+      }
+      break
+    }
+  }
+}
+foreach inst $registers {
+  set driver [net_driver [[$inst findITerm D] getNet]]
+  if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set stage $inst
+  while {$stage ne "" && ![info exists reason([$stage getName])]} {
+    set reason([$stage getName]) "reset synchronizer"
+    lappend plain $stage
+    set loads [net_loads [[$stage findITerm Q] getNet]]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set next [[lindex $loads 0] getInst]
+    if {![is_register $next] || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+      break
+    }
+    set stage $next
+  }
+}
+
+# synchronizer stages but the last stay plain, so each feeds only the next stage
+foreach inst $registers {
+  set source [register_driving [$inst findITerm D]]
+  if {$source eq "" || $register_clock([$source getName]) eq $register_clock([$inst getName])} {
+    continue
+  }
+  set stage $inst
+  set first 1
+  while {$stage ne "" && ![info exists reason([$stage getName])]} {
+    set loads [net_loads [[$stage findITerm Q] getNet]]
+    set chained 0
+    if {[llength $loads] == 1} {
+      set next [[lindex $loads 0] getInst]
+      set chained [expr {[is_register $next] && [[[lindex $loads 0] getMTerm] getName] eq "D"}]
+    }
+    if {!$first && !$chained} {
+      break
+    }
+    set reason([$stage getName]) "synchronizer stage"
+    lappend plain $stage
+    if {!$chained} {
+      break
+    }
+    set stage $next
+    set first 0
+  }
+}
+
+# swap the rest for scan registers
+set scan_enable_net [[$block findBTerm $scan_enable] getNet]
+set swapped 0
+foreach inst $registers {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[info exists reason($name)]} {
+    continue
+  }
+  if {![info exists scan_master($master)]} {
+    if {$master in [dict values $scan_map]} {
+      continue
+    }
+    error "register $name: no scan register for $master"
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [$db findMaster $scan_master($master)] $name]
+  foreach {pin net} $pins {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SCE] connect $scan_enable_net
+  incr swapped
+}
+
+set report [open $stage_dir/scan_plain.txt w]
+foreach inst $plain {
+  puts $report "[$inst getName]\t$reason([$inst getName])"
+}
+close $report
+puts "scan: $swapped registers swapped, [llength $plain] kept plain"
