@@ -101,14 +101,14 @@ if {$spare < 0} {
 }
 
 # residual strips: pins south above the update channel, flipped below it
-set column [expr {($core_width - 3 * $width(u_res0) - 2 * $residual_gap) / 2}]
-if {$column < $edge_column} {
-  error "floorplan: edge columns of $column um, under $edge_column"
+set gap [expr {($core_width - 3 * $width(u_res0) - 2 * $edge_column) / 2}]
+if {$gap < $residual_gap} {
+  error "floorplan: gaps of $gap um between residual memories, under $residual_gap"
 }
 set upper_y [expr {$north_bottom - $band_height(filter) - $height(u_res0)}]
 set lower_y [expr {$upper_y - $band_height(update) - $height(u_res3)}]
 foreach index {0 1 2} {
-  set x [expr {$x0 + $column + $index * ($width(u_res0) + $residual_gap)}]
+  set x [expr {$x0 + $edge_column + $index * ($width(u_res0) + $gap)}]
   put u_res$index $x $upper_y R0
   put u_res[expr {$index + 3}] $x $lower_y MX
 }
@@ -129,6 +129,13 @@ set tap0_right [expr {[lindex $location(u_tap0) 0] + $width(u_tap0)}]
 set tap1_left [lindex $location(u_tap1) 0]
 create_blockage -soft -region [list $tap0_right $tap_bottom $ref_x $ref_top]
 create_blockage -soft -region [list [expr {$ref_x + $width(u_ref)}] $tap_bottom $tap1_left $ref_top]
+
+# gaps between residual memories carry the vertical data, so logic stays out of them
+foreach {west east} {u_res0 u_res1 u_res1 u_res2 u_res3 u_res4 u_res4 u_res5} {
+  lassign $location($west) west_x strip_y
+  create_blockage -soft -region [list [expr {$west_x + $width($west)}] [expr {$strip_y - $macro_halo}] \
+    [lindex $location($east) 0] [expr {$strip_y + $height($west) + $macro_halo}]]
+}
 
 # pins by interface
 set centre [expr {($x0 + $x1) / 2}]
@@ -301,24 +308,23 @@ fence rec_west [list $x0 $column_bottom [expr {[lindex $location(u_res3) 0] - $m
 fence rec_east [list [expr {[lindex $location(u_res5) 0] + $width(u_res5) + $macro_halo}] $column_bottom \
   $x1 $column_top] [grow [lsort -unique $east]]
 
-# sequencer and settings shadows around the regional gates
-set seeds $gates
-foreach inst [$block getInsts] {
-  if {![is_register $inst] || [clock_of $inst] ne [list clk_dsp ""]} {
-    continue
-  }
-  foreach pattern $sequencer_patterns {
-    if {[string match $pattern [$inst getName]]} {
-      lappend seeds $inst
-      break
+# enable registers of the regional gates beside them, with the logic that serves only the enables;
+# the whole sequencer there drew its wires through the residual gaps and overflowed them
+set cluster [grow $gates]
+set enable_registers {}
+foreach inst $cluster {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"
+        && [set driver [net_driver [$pin getNet]]] ne "" && [is_register [$driver getInst]]} {
+      lappend enable_registers [$driver getInst]
     }
   }
 }
-set cluster [grow $seeds]
-set cluster_width [expr {[cell_area $cluster] / $fence_density / ($channel_top - $channel_bottom)}]
-set cluster_width [expr {max($cluster_width, 60.0)}]
-fence sequencer [list [expr {$centre - $cluster_width / 2}] $channel_bottom \
-  [expr {$centre + $cluster_width / 2}] $channel_top] $cluster
+set cluster [concat $cluster [lsort -unique $enable_registers]]
+set side [expr {max(sqrt([cell_area $cluster] / $fence_density), $enable_fence_side)}]
+set gate_centre [expr {$gate_y + $row_height / 2}]
+fence gate_enables [list [expr {$centre - $side / 2}] [expr {$gate_centre - $side / 2}] \
+  [expr {$centre + $side / 2}] [expr {$gate_centre + $side / 2}]] $cluster
 
 source $flow_dir/pdn.tcl
 

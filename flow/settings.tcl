@@ -61,7 +61,6 @@ set band_height(equalizer) 300.0
 set residual_gap 100.0
 set edge_column 90.0
 
-
 # power grid
 set rail_width 0.44
 set core_strap_width 4.0
@@ -92,6 +91,6 @@ set scan_enable scan_en
 set scan_stripe_height 30.0
 
 # placement
-set sequencer_patterns {u_sequencer* u_settings*}
 set fence_density 0.55
+set enable_fence_side 40.0
 set place_density 0.6
