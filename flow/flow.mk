@@ -1,0 +1,45 @@
+# layout stages; each stage folder under $(BUILD) holds its database, DEF, netlist, reports and log
+OPENROAD ?= openroad
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+PLACED_DB := $(BUILD)/place/$(TOP).odb
+SCAN_CHAINS := $(BUILD)/place/scan_chains.tsv
+PLACED_PICTURE := runs/placed.png
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/trace.tcl
+FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_RESULTS=$(BUILD) \
+  FLOW_THREADS=$(LAYOUT_THREADS)
+
+.PHONY: floorplan place picture
+
+# $(call layout_stage,STAGE)
+define layout_stage
+@mkdir -p $(BUILD)/$(1)
+@start=$$SECONDS; \
+if ! $(FLOW_ENV) FLOW_STAGE=$(1) $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1; then \
+  tail -30 $(BUILD)/$(1)/$(1).log; exit 1; \
+fi; \
+echo "seconds $$((SECONDS - start))" > $(BUILD)/$(1)/time.txt
+@echo "$(1): $$(cat $(BUILD)/$(1)/time.txt)"
+endef
+
+floorplan: $(FLOORPLAN_DB)
+
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl tools/tools.mk,$(LAYOUT_VERSION))
+
+$(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
+	$(call layout_stage,floorplan)
+
+place: $(PLACED_DEF)
+
+$(BUILD)/place/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call content_stamp,$(BUILD)/floorplan/inputs.sha $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT_VERSION))
+
+$(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(BUILD)/place/inputs.sha
+	$(call layout_stage,place)
+
+picture: $(PLACED_PICTURE)
+
+$(PLACED_PICTURE): $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=640 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
