@@ -1,0 +1,55 @@
+# clock trees on the placed design, and the clock report of trunk, gate and sink arrivals
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+CTS_DEF := $(BUILD)/cts/$(TOP).def
+CTS_NETLIST := $(BUILD)/cts/$(TOP).v
+CTS_THREADS := 4
+CLOCK_REPORT := $(BUILD)/cts/clock_report.txt
+FINAL_CLOCK_REPORT := $(BUILD)/final/clock_report.txt
+CLOCK_CASE := tests/cases/clock_moved_gate
+CLOCK_CASE_DIR := $(BUILD)/clock-case
+
+.PHONY: cts clock-report clock-report-final clock-report-case
+
+cts: $(CTS_DEF)
+
+$(BUILD)/cts/inputs.sha: $(PLACED_DB) FORCE
+	$(call content_stamp,$(BUILD)/place/inputs.sha $(FLOW_COMMON) flow/cts.tcl,$(LAYOUT_VERSION) $(CTS_TOOL_ARGS))
+
+$(CTS_DB) $(CTS_DEF) $(CTS_NETLIST) &: $(BUILD)/cts/inputs.sha
+	@mkdir -p $(BUILD)/cts
+	@start=$$SECONDS; \
+	if ! $(FLOW_ENV) FLOW_THREADS=$(CTS_THREADS) FLOW_STAGE=cts CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' \
+	    $(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1; then \
+	  tail -30 $(BUILD)/cts/cts.log; exit 1; \
+	fi; \
+	echo "seconds $$((SECONDS - start))" > $(BUILD)/cts/time.txt
+	@echo "cts: $$(cat $(BUILD)/cts/time.txt), $$(paste -sd' ' $(BUILD)/cts/cts_summary.txt)"
+
+# the report fails where a clock target is missed or the layout can't be read; its text stays either way
+# $(call clock_report,DEF,PARASITICS,REPORT)
+define clock_report
+@mkdir -p $(dir $(3))
+CLOCK_REPORT_DEF=$(1) CLOCK_REPORT_PARASITICS=$(2) CLOCK_REPORT_OUT=$(3) CLOCK_REPORT_TOOL=$(OPENROAD) \
+  $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
+endef
+
+clock-report: $(CTS_DEF)
+	$(call clock_report,$(CTS_DEF),placement,$(CLOCK_REPORT))
+
+clock-report-final: $(FINAL_DEF)
+	$(call clock_report,$(FINAL_DEF),extract,$(FINAL_CLOCK_REPORT))
+
+# the report must fail on a tree whose filter gate was moved away from the trunk's end
+clock-report-case: $(CTS_DEF)
+	@mkdir -p $(CLOCK_CASE_DIR)
+	@CASE_DEF=$(CTS_DEF) CASE_OUT=$(CLOCK_CASE_DIR)/moved_gate.def \
+	  $(OPENROAD) -no_init -no_splash -exit $(CLOCK_CASE)/move_gate.tcl > $(CLOCK_CASE_DIR)/move_gate.log 2>&1
+	@rm -f $(CLOCK_CASE_DIR)/clock_report.txt
+	@if CLOCK_REPORT_DEF=$(CLOCK_CASE_DIR)/moved_gate.def CLOCK_REPORT_OUT=$(CLOCK_CASE_DIR)/clock_report.txt \
+	    CLOCK_REPORT_TOOL=$(OPENROAD) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
+	    > $(CLOCK_CASE_DIR)/report.log 2>&1; then \
+	  echo "clock-report-case: the report passed a moved gate"; exit 1; \
+	fi
+	@grep -qF "$$(cat $(CLOCK_CASE)/expected.txt)" $(CLOCK_CASE_DIR)/clock_report.txt || \
+	  { echo "clock-report-case: the report failed without naming the gate spread"; exit 1; }
+	@echo "clock-report-case: the moved gate fails the report"

@@ -1,0 +1,593 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/trace.tcl
+
+# scan_en stays free, so that hold repair also pads the shift paths
+set ::scan_enable_free 1
+load_design place
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {um} {
+  return [ord::microns_to_dbu $um]
+}
+
+proc find_one {name test} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[{*}$test $inst] && [regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "cts: $name: [llength $found] instances match"
+  }
+  return [lindex $found 0]
+}
+
+proc is_macro {inst} {
+  return [[$inst getMaster] isBlock]
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "cts: port $name has no net"
+  }
+  return [$bterm getNet]
+}
+
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [um $x] [um $y]]
+}
+
+# every load of a clock net must be a clock pin: a register, a clock gate, a macro clock or a named buffer
+proc clock_loads {net allowed} {
+  set loads [net_loads $net]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set clock_pin [expr {([is_register $inst] || [is_clock_gate $inst]) && $pin eq "CLK"}]
+    set macro_pin [expr {[is_macro $inst] && [regexp {^[AB]_CLK$} $pin]}]
+    if {!$clock_pin && !$macro_pin && [$inst getName] ni $allowed} {
+      error "cts: clock net [$net getName] drives [$inst getName]/$pin, which is no clock pin"
+    }
+  }
+  return $loads
+}
+
+# geometry
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set centre [expr {($core_x0 + $core_x1) / 2}]
+foreach lib [$db getLibs] {
+  if {[set core_site [$lib findSite $site]] ne "NULL"} {
+    break
+  }
+}
+set site_width [um [$core_site getWidth]]
+set row_height [um [$core_site getHeight]]
+
+# update channel between the residual strips
+set upper_bottom $core_y1
+set lower_top $core_y0
+foreach index {0 1 2} {
+  set upper_bottom [expr {min($upper_bottom, [um [[[find_one u_res$index is_macro] getBBox] yMin]])}]
+  set lower_top [expr {max($lower_top, [um [[[find_one u_res[expr {$index + 3}] is_macro] getBBox] yMax]])}]
+}
+set channel_middle [expr {($upper_bottom + $lower_top) / 2}]
+
+# placement of the cells that this stage puts in by hand
+proc region_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return "NULL"
+}
+
+proc join_region {inst} {
+  lassign [$inst getLocation] x y
+  set region [region_at $x $y]
+  if {$region ne "NULL" && [$inst getGroup] eq "NULL"} {
+    [lindex [$region getGroups] 0] addInst $inst
+  }
+}
+
+proc put_cell {inst x y} {
+  global site_width row_height core_x0 core_y0 core_x1 core_y1
+  set width [um [[$inst getMaster] getWidth]]
+  set x [expr {min(max($x - $width / 2, $core_x0), $core_x1 - $width)}]
+  set y [expr {min(max($y - $row_height / 2, $core_y0), $core_y1 - $row_height)}]
+  set x [expr {$core_x0 + $site_width * round(($x - $core_x0) / $site_width)}]
+  set y [expr {$core_y0 + $row_height * round(($y - $core_y0) / $row_height)}]
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == [dbu $y]} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  join_region $inst
+}
+
+# a cell between a macro pin and its net, just outside the halo on the pin's side
+proc cell_before_pin {iterm master name signal_type} {
+  global block db macro_halo row_height
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set out [odb::dbNet_create $block $name]
+  $out setSigType $signal_type
+  $iterm disconnect
+  $iterm connect $out
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  lassign [pin_location $iterm] x y
+  set macro_y [um [[[$iterm getInst] getBBox] yMin]]
+  set y [expr {$y < $macro_y + 1.0 ? $y - $macro_halo - $row_height : $y + $macro_halo + $row_height}]
+  put_cell $inst $x $y
+  return $inst
+}
+
+# macros with their halo block the line of a trunk; a point inside one moves to its near side
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[is_macro $inst]} {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box yMin]] - $macro_halo}] \
+      [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
+  }
+}
+
+proc clear_of_macros {x y from_x from_y} {
+  global blocked row_height
+  foreach box $blocked {
+    lassign $box xl yl xh yh
+    if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
+      if {$from_x == $x} {
+        set y [expr {$from_y < $y ? $yl - $row_height : $yh + $row_height}]
+      } else {
+        set x [expr {$from_x < $x ? $xl - $row_height : $xh + $row_height}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# buffers along a path of straight legs, evenly by length, one at the start and one at the end
+proc points_along {path segment} {
+  set length [path_length $path]
+  set count [expr {max(1, int(ceil($length / $segment)))}]
+  set points {}
+  set from [lindex $path 0]
+  for {set step 0} {$step <= $count} {incr step} {
+    set remaining [expr {$length * $step / $count}]
+    foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+      lassign $start x0 y0
+      lassign $end x1 y1
+      set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$remaining <= $leg || $end eq [lindex $path end]} {
+        set share [expr {$leg > 0 ? min(1.0, $remaining / $leg) : 0.0}]
+        set point [clear_of_macros [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}] {*}$from]
+        break
+      }
+      set remaining [expr {$remaining - $leg}]
+    }
+    lappend points $point
+    set from $point
+  }
+  return $points
+}
+
+proc path_length {path} {
+  set length 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+# a chain of clock buffers fed by net; returns the net at its end
+proc buffer_chain {net name points master} {
+  global block db trunk_cells trunk_nets
+  set index 0
+  foreach point $points {
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$index]
+    set out [odb::dbNet_create $block ${name}_$index]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    put_cell $inst {*}$point
+    lappend trunk_cells $inst
+    lappend trunk_nets $out
+    set net $out
+    incr index
+  }
+  return $net
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+set trunk_cells {}
+set trunk_nets {}
+set trunk_buffer sg13g2_buf_16
+set trunk_segment 400.0
+
+# clk_dsp trunk from the south pin up the centre line to the gate cluster
+set gates {}
+foreach name {u_cg_filter u_cg_update u_cg_equalizer} {
+  lappend gates [find_one $name is_clock_gate]
+}
+set dsp_net [port_net clk_dsp]
+set dsp_loads [clock_loads $dsp_net {}]
+set gate_pins {}
+set ungated_pins {}
+foreach iterm $dsp_loads {
+  if {[[$iterm getInst] getName] in [lmap gate $gates { $gate getName }]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend ungated_pins $iterm
+  }
+}
+if {[llength $gate_pins] != 3 || [llength $ungated_pins] == 0} {
+  error "cts: clk_dsp drives [llength $gate_pins] regional gates and [llength $ungated_pins] ungated sinks"
+}
+
+# the gates stay where the floorplan put them, at the centre of the update channel
+set cluster_x 0.0
+set cluster_y 0.0
+foreach iterm $gate_pins {
+  lassign [pin_location $iterm] x y
+  set cluster_x [expr {$cluster_x + $x / 3}]
+  set cluster_y [expr {$cluster_y + $y / 3}]
+}
+if {abs($cluster_x - $centre) > 50.0 || abs($cluster_y - $channel_middle) > 50.0} {
+  error [format "cts: gate cluster at %.1f %.1f, not at the channel centre %.1f %.1f" \
+    $cluster_x $cluster_y $centre $channel_middle]
+}
+lassign [port_location clk_dsp] pin_x pin_y
+set dsp_path [list [list $pin_x [expr {$core_y0 + $row_height}]] \
+  [list $pin_x [expr {$cluster_y - 2 * $row_height}]] [list $cluster_x [expr {$cluster_y - 2 * $row_height}]]]
+foreach iterm $dsp_loads {
+  $iterm disconnect
+}
+set cluster_net [buffer_chain $dsp_net clk_dsp_trunk [points_along $dsp_path $trunk_segment] $trunk_buffer]
+move_loads $gate_pins $cluster_net
+
+# root of the ungated tree beside the gates
+set ungated_root [odb::dbInst_create $block [$db findMaster $trunk_buffer] clk_dsp_ungated_root]
+set ungated_net [odb::dbNet_create $block clk_dsp_ungated]
+$ungated_net setSigType CLOCK
+[$ungated_root findITerm A] connect $cluster_net
+[$ungated_root findITerm X] connect $ungated_net
+put_cell $ungated_root $cluster_x [expr {$cluster_y + 2 * $row_height}]
+lappend trunk_cells $ungated_root
+move_loads $ungated_pins $ungated_net
+puts [format "clk_dsp trunk: %d buffers over %.0f um, %d ungated sinks" \
+  [llength $trunk_cells] [path_length $dsp_path] [llength $ungated_pins]]
+
+# clk_rec: west pin to the centre of the update channel, then two mirrored branches
+set rec_net [port_net clk_rec]
+set forward [find_one u_rec_clk_out is_buffer]
+set rec_loads [clock_loads $rec_net [list [$forward getName]]]
+set west_pins {}
+set east_pins {}
+foreach iterm $rec_loads {
+  if {[string match *u_rec_pipe*west* [[$iterm getInst] getName]]} {
+    lappend west_pins $iterm
+  } else {
+    lappend east_pins $iterm
+  }
+}
+if {[llength $west_pins] == 0 || [llength $east_pins] < 2} {
+  error "cts: clk_rec has [llength $west_pins] west and [llength $east_pins] east sinks"
+}
+
+proc centroid {pins} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + [um $inst_x] / [llength $pins]}]
+    set y [expr {$y + [um $inst_y] / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+
+# the branches run back along the channel and down the edge columns, mirrored about the centre line
+lassign [port_location clk_rec] pin_x pin_y
+lassign [centroid $west_pins] column_x west_y
+set rec_y [expr {$lower_top + $macro_halo + 4 * $row_height}]
+set rec_path [list [list [expr {$core_x0 + $site_width * 10}] $pin_y] [list $column_x $pin_y] \
+  [list $column_x $rec_y] [list $centre $rec_y]]
+set west_path [list [list $centre $rec_y] [list $column_x $rec_y] [list $column_x $west_y]]
+set east_path [list [list $centre $rec_y] [list [expr {2 * $centre - $column_x}] $rec_y] \
+  [list [expr {2 * $centre - $column_x}] $west_y]]
+foreach iterm $rec_loads {
+  $iterm disconnect
+}
+set branch_net [buffer_chain $rec_net clk_rec_trunk [points_along $rec_path $trunk_segment] $trunk_buffer]
+set west_net [buffer_chain $branch_net clk_rec_west [points_along $west_path $trunk_segment] $trunk_buffer]
+set east_points [points_along $east_path $trunk_segment]
+set east_net [buffer_chain $branch_net clk_rec_east $east_points $trunk_buffer]
+move_loads $west_pins $west_net
+set forward_pin [$forward findITerm A]
+move_loads [lsearch -all -inline -not $east_pins $forward_pin] $east_net
+
+# the forwarded clock passes two cells of its own on the way to its port, so it taps the branch one buffer early
+set east_last [$block findInst clk_rec_east_[expr {[llength $east_points] - 1}]]
+move_loads [list $forward_pin] [[$east_last findITerm A] getNet]
+lassign [port_location rec_clk_out] out_x out_y
+put_cell $forward [expr {$out_x - 20.0}] $out_y
+puts [format "clk_rec: trunk %.0f um, branches %.0f and %.0f um, %d west and %d east sinks" \
+  [path_length $rec_path] [path_length $west_path] [path_length $east_path] \
+  [llength $west_pins] [llength $east_pins]]
+
+# trunks and upper tree levels on Metal5 and TopMetal1, the trunks with double width and spacing;
+# the router keeps to the layers only if the route stage sets the same clock layers
+set_routing_layers -signal $signal_layers -clock Metal5-TopMetal1
+create_ndr -name clock_trunk -width {Metal1:Metal4 *1 Metal5 *2 TopMetal1:TopMetal2 *1} \
+  -spacing {Metal1:Metal4 *1 Metal5:TopMetal1 *2 TopMetal2 *1}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+global_connect
+detailed_placement
+foreach inst [concat $trunk_cells [list $forward] $gates] {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap net $trunk_nets { $net getName }]
+
+# trees under the gates, the ungated root, both clk_rec branches and the small clocks
+set tree_nets [list [$ungated_net getName] [$west_net getName] [$east_net getName] \
+  [[port_net clk_fe] getName] [[port_net clk_reg] getName]]
+foreach gate $gates {
+  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+set tool_arguments {}
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+  set tool_arguments $::env(CTS_TOOL_ARGS)
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
+  {*}$tool_arguments
+
+proc join_regions {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![$inst isFixed] && [$inst getGroup] eq "NULL"} {
+      join_region $inst
+    }
+  }
+}
+
+# register and macro clock pins below a net of the tree
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend nets [output_net $inst]
+      } elseif {[is_register $inst] || [is_macro $inst]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# late arrival at the slow corner, the latest of all corners
+proc late_arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc arrival_at {iterm corner} {
+  set pin [sta_pin $iterm]
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 4 $pin
+  }
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "cts: no arrival at [get_full_name $pin] at the $corner corner"
+  }
+  return $late
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [late_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# a buffer between net's driver and all its loads; returns the buffer
+proc buffer_after {net master name} {
+  global block db
+  set driver [net_driver $net]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set out [odb::dbNet_create $block $name]
+  $out setSigType CLOCK
+  foreach iterm [net_loads $net] {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  put_cell $inst {*}[pin_location $driver]
+  return $inst
+}
+
+proc timing_update {} {
+  estimate_parasitics -placement
+}
+
+join_regions
+detailed_placement
+set_propagated_clock [all_clocks]
+timing_update
+
+# the trees under the gates and the ungated root start at one point; each is delayed at its root
+# to the latest, because the tree builder balances no listed net against another
+set roots [list $ungated_root {*}$gates]
+set latest 0.0
+foreach root $roots {
+  set sinks($root) [tree_sinks [output_net $root]]
+  set mean($root) [mean_arrival $sinks($root)]
+  set latest [expr {max($latest, $mean($root))}]
+}
+set balance_buffer sg13g2_buf_4
+set balance_cells {}
+foreach root $roots {
+  set step 0.1
+  set count 0
+  while {$latest - $mean($root) > 0.6 * $step && $count < 12} {
+    set before $mean($root)
+    set inst [buffer_after [output_net $root] $balance_buffer [$root getName]_delay_$count]
+    lappend balance_cells $inst
+    timing_update
+    set mean($root) [mean_arrival $sinks($root)]
+    set step [expr {$mean($root) - $before}]
+    incr count
+  }
+  puts [format "balance %s: %d buffers, mean arrival %.3f ns against %.3f" \
+    [$root getName] $count $mean($root) $latest]
+}
+
+# a memory clock pin must not come before its region's earliest register at either corner
+foreach root $gates {
+  set memories {}
+  foreach corner {slow fast} {
+    set earliest($corner) 1e9
+  }
+  foreach iterm $sinks($root) {
+    if {[is_macro [$iterm getInst]]} {
+      lappend memories $iterm
+      continue
+    }
+    foreach corner {slow fast} {
+      set earliest($corner) [expr {min($earliest($corner), [arrival_at $iterm $corner])}]
+    }
+  }
+  foreach iterm $memories {
+    set early -1e9
+    foreach corner {slow fast} {
+      set early [expr {max($early, $earliest($corner) - [arrival_at $iterm $corner])}]
+    }
+    if {$early > 0.0} {
+      set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_delay
+      lappend balance_cells [cell_before_pin $iterm sg13g2_buf_2 $name CLOCK]
+      puts [format "memory clock %s/%s: %.3f ns before its region, delayed" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $early]
+    }
+  }
+}
+join_regions
+detailed_placement
+foreach inst $balance_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $balance_cells { $inst getName }]
+
+# timing with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+timing_update
+
+# the memories ask about 1 ns of hold at the slow corner; a delay cell goes in front of each data,
+# mask, address or enable pin that lacks the margin, and more while it still lacks it
+set memory_hold_margin 0.1
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_cells {}
+for {set round 0} {$round < 4} {incr round} {
+  set short {}
+  foreach inst [$block getInsts] {
+    if {![is_macro $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *CLK $pin] || [string match *BIST* $pin]} {
+        continue
+      }
+      set slack [get_property [sta_pin $iterm] slack_min]
+      if {[string is double -strict $slack] && $slack < $memory_hold_margin} {
+        lappend short $iterm
+      }
+    }
+  }
+  puts "memory hold, round $round: [llength $short] pins under $memory_hold_margin ns"
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach iterm $short {
+    set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_hold_$round
+    lappend delay_cells [cell_before_pin $iterm $delay_cell $name SIGNAL]
+  }
+  join_regions
+  detailed_placement
+  timing_update
+}
+set_dont_touch [lmap inst $delay_cells { $inst getName }]
+puts "memory hold: [llength $delay_cells] delay cells"
+
+# repair at both corners; shift paths are timed too, since scan_en is free
+# scan_en itself is a constant in each mode, so paths that start at it are left to neither repair
+set_false_path -from [get_ports scan_en]
+set hold_margin 0.05
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+check_placement -verbose
+timing_update
+
+# summary
+set summary [open $stage_dir/cts_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -scene $corner]]
+  puts $summary [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -scene $corner]]
+}
+puts $summary [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_tns_ns %.3f" [sta::total_negative_slack -min]]
+puts $summary "memory_delay_cells [llength $delay_cells]"
+puts $summary "balance_cells [llength $balance_cells]"
+close $summary
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/cts_hold.rpt
+
+global_connect
+save_stage
