@@ -9,7 +9,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/trace.tcl
 FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_RESULTS=$(BUILD) \
   FLOW_THREADS=$(LAYOUT_THREADS)
 
-.PHONY: floorplan place picture
+.PHONY: floorplan place picture floorplan-check floorplan-check-case
 
 # $(call layout_stage,STAGE)
 define layout_stage
@@ -37,6 +37,16 @@ $(BUILD)/place/inputs.sha: $(FLOORPLAN_DB) FORCE
 
 $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(BUILD)/place/inputs.sha
 	$(call layout_stage,place)
+
+# the placed design and the flow's settings against the floorplan and scan targets
+floorplan-check: $(PLACED_DEF) $(SCAN_CHAINS)
+	CHECK_DEF=$(PLACED_DEF) CHECK_CHAINS=$(SCAN_CHAINS) CHECK_SETTINGS=flow/settings.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the same check must fail on each fault planted in its test case
+floorplan-check-case: $(PLACED_DEF) $(SCAN_CHAINS)
+	OPENROAD=$(OPENROAD) scripts/check_floorplan_case.sh tests/cases/floorplan_faults \
+	  $(PLACED_DEF) $(SCAN_CHAINS) $(BUILD)/floorplan-case
 
 picture: $(PLACED_PICTURE)
 

@@ -109,7 +109,7 @@ foreach key [lsort [array names chains_of]] {
     foreach inst $order {
       [$inst findITerm SCD] connect $from
       set from [q_net $inst]
-      puts $map "$chain\t$position\t[$inst getName]\t[lindex $key 0]\t[lindex $key 1]"
+      puts $map "$chain\t$position\t[string map {\\ ""} [$inst getName]]\t[lindex $key 0]\t[lindex $key 1]"
       incr position
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
