@@ -13,7 +13,8 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $core_strap_width -pitch $core_strap_pitch \
   -spacing [expr {$core_strap_pitch / 2 - $core_strap_width}] -offset [expr {$core_strap_pitch / 4}] \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# four cuts a crossing keep the via stacks under the straps narrow, so they block fewer Metal2 and Metal4 tracks
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # metal5 straps across the metal4 supply pins of every macro
 set macro_masters {}
