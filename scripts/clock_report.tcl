@@ -1,0 +1,468 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+set script [file normalize [info script]]
+source $root/flow/settings.tcl
+source $root/flow/trace.tcl
+
+set modes {func shift}
+set corners {slow fast}
+set dsp_insertion_limit 3.0
+set dsp_skew_limit 0.6
+set gate_spread_limit 0.15
+set gated_share_limit 0.80
+set rec_insertion_limit 2.7
+set rec_skew_limit 0.5
+set regional_gates {u_cg_filter u_cg_update u_cg_equalizer}
+
+proc fail {message} {
+  puts stderr "clock report: $message"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    fail "$name is not set"
+  }
+  return $default
+}
+
+# arrival of the rising clock edge, or of the falling one behind an odd count of inverters
+proc arrival {pin inverted side} {
+  set edge [expr {$inverted ? "fall" : "rise"}]
+  set value [get_property $pin arrival_${side}_$edge]
+  if {![string is double -strict $value]} {
+    fail "no $side arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc is_inverter {inst} {
+  return [regexp {^sg13g2_inv_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate4sd[1-3]_1)$} [[$inst getMaster] getName]]
+}
+
+# sinks behind a port: {pin inverted gate} for registers and macros, ports reached through buffers
+proc trace_clock {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "clock port $port is missing or unconnected"
+  }
+  set sinks {}
+  set work [list [list [$bterm getNet] 0 ""]]
+  while {[llength $work] > 0} {
+    set work [lassign $work item]
+    lassign $item net inverted gate
+    foreach other [$net getBTerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        lappend sinks [list port:[$other getName] $inverted $gate]
+      }
+    }
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set name [$inst getName]/$pin
+      if {[is_repeater $inst]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend work [list $next [expr {$inverted ^ [is_inverter $inst]}] $gate]
+        }
+      } elseif {[is_clock_gate $inst] && $pin eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+        if {$next ne "NULL"} {
+          lappend work [list $next $inverted [$inst getName]]
+        }
+      } elseif {[is_register $inst] && $pin eq "CLK"} {
+        lappend sinks [list $name $inverted $gate]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^[AB]_CLK$} $pin]} {
+        lappend sinks [list $name $inverted $gate]
+      } else {
+        fail "clock $port reaches $name, which is no clock pin"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc region_of {gate} {
+  foreach name $::regional_gates {
+    if {[regexp "(^|\[./\])${name}(\[./\]|$)" $gate]} {
+      return $name
+    }
+  }
+  return [expr {$gate eq "" ? "ungated" : "other:$gate"}]
+}
+
+# one mode at one corner: read the layout, time it and write the arrivals
+proc measure {mode corner def figures} {
+  global root tech_lef cell_lef sram_dir sram_masters cell_lib sram_corner rc_script regional_gates
+  set_thread_count 4
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+  read_liberty $cell_lib($corner)
+  foreach master $sram_masters {
+    read_liberty $sram_dir/lib/${master}_$sram_corner($corner).lib
+  }
+  read_def $def
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/$mode.sdc
+
+  set parasitics [setting CLOCK_REPORT_PARASITICS placement]
+  switch $parasitics {
+    placement {
+      source $rc_script
+      estimate_parasitics -placement
+    }
+    extract {
+      extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    }
+    spef {
+      read_spef [setting CLOCK_REPORT_SPEF_[string toupper $corner]]
+    }
+    default {
+      fail "parasitics '$parasitics' is none of placement, extract, spef"
+    }
+  }
+
+  set block [ord::get_db_block]
+  set out [open $figures w]
+  foreach clock {clk_dsp clk_fe clk_reg clk_rec} {
+    if {[llength [get_clocks -quiet $clock]] != 1} {
+      fail "$mode $corner: no clock $clock"
+    }
+  }
+
+  # clk_dsp trunk: single-load buffers from the port to the net that feeds the gates
+  set net [[$block findBTerm clk_dsp] getNet]
+  set index 0
+  while {[llength [net_loads $net]] == 1 && [is_repeater [[lindex [net_loads $net] 0] getInst]]} {
+    set inst [[lindex [net_loads $net] 0] getInst]
+    set net [output_net $inst]
+    set output [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    puts $out [list trunk $index [$inst getName] [arrival $output 0 max] [arrival $output 0 min]]
+    incr index
+  }
+  set gates_found 0
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      set region [region_of [$inst getName]]
+      set clock_pin [get_pins [$inst getName]/CLK]
+      set gated_pin [get_pins [$inst getName]/GCLK]
+      puts $out [list gate $region [$inst getName] [arrival $clock_pin 0 max] [arrival $clock_pin 0 min] \
+        [arrival $gated_pin 0 max] [arrival $gated_pin 0 min]]
+      incr gates_found
+    }
+  }
+  puts $out [list trunk_end [$net getName] $index $gates_found]
+
+  # sinks of every clock
+  foreach port {clk_dsp clk_rec clk_fe clk_reg} {
+    foreach sink [trace_clock $port] {
+      lassign $sink name inverted gate
+      if {[string match port:* $name]} {
+        set pin [sta::find_pin [string range $name 5 end]]
+        set kind port
+      } else {
+        set pin [get_pins $name]
+        set kind [expr {[[[$block findInst [file dirname $name]] getMaster] isBlock] ? "macro" : "register"}]
+      }
+      if {$port eq "clk_dsp"} {
+        set group [region_of $gate]
+      } elseif {$port eq "clk_rec"} {
+        set group [expr {$kind eq "port" ? "forwarded" : ([string match *u_rec_pipe*west* $name] ? "west" : "east")}]
+      } else {
+        set group all
+      }
+      puts $out [list sink $port $group $kind $name [arrival $pin $inverted max] [arrival $pin $inverted min]]
+    }
+  }
+  close $out
+}
+
+if {[info exists ::env(CLOCK_REPORT_SESSION)]} {
+  lassign $::env(CLOCK_REPORT_SESSION) mode corner def figures
+  measure $mode $corner $def $figures
+  exit 0
+}
+
+# one session for each mode and corner, as sign-off times them
+set def [file normalize [setting CLOCK_REPORT_DEF]]
+set report [file normalize [setting CLOCK_REPORT_OUT]]
+if {![file readable $def]} {
+  fail "cannot read $def"
+}
+set work [file rootname $report].sessions
+file mkdir $work
+set tool [auto_execok [setting CLOCK_REPORT_TOOL openroad]]
+if {$tool eq ""} {
+  fail "no [setting CLOCK_REPORT_TOOL openroad] on the path"
+}
+foreach mode $modes {
+  foreach corner $corners {
+    set figures $work/$mode.$corner.tcl
+    file delete $figures
+    set ::env(CLOCK_REPORT_SESSION) [list $mode $corner $def $figures]
+    set log $work/$mode.$corner.log
+    if {[catch {exec {*}$tool -no_init -no_splash -exit $script >& $log}]} {
+      set reason {}
+      set file [open $log]
+      foreach text [split [read $file] \n] {
+        if {[regexp {^(clock report: |Error|\[ERROR)} $text]} {
+          lappend reason $text
+        }
+      }
+      close $file
+      fail "$mode $corner session failed: [join $reason {; }] (see $log)"
+    }
+    if {![file readable $figures]} {
+      fail "$mode $corner session wrote no figures"
+    }
+  }
+}
+unset ::env(CLOCK_REPORT_SESSION)
+
+proc minimum {values} {
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc maximum {values} {
+  return [tcl::mathfunc::max {*}$values]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set failures {}
+proc check {ok message} {
+  if {!$ok} {
+    lappend ::failures $message
+  }
+}
+
+set lines {}
+proc line {args} {
+  lappend ::lines [string trimright [format {*}$args]]
+}
+
+line "clock report of %s" [file tail $def]
+line "parasitics: %s; arrivals of the active edge, late (early), ns" [setting CLOCK_REPORT_PARASITICS placement]
+line ""
+
+set first 1
+foreach mode $modes {
+  foreach corner $corners {
+    set key "$mode $corner"
+    set trunk {}
+    set gates {}
+    array unset late
+    array unset early
+    array unset registers
+    set sinks {}
+    set file [open $work/$mode.$corner.tcl]
+    while {[gets $file record] >= 0} {
+      switch [lindex $record 0] {
+        trunk {
+          lappend trunk [lrange $record 2 4]
+        }
+        gate {
+          lappend gates [lrange $record 1 end]
+        }
+        trunk_end {
+          lassign [lrange $record 1 end] end_net trunk_count gates_found
+        }
+        sink {
+          lassign [lrange $record 1 end] clock group kind name at_late at_early
+          lappend late($clock,$group) $at_late
+          lappend early($clock,$group) $at_early
+          lappend late($clock) $at_late
+          lappend early($clock) $at_early
+          lappend sinks [list $clock $group $kind $name $at_late $at_early]
+          if {$kind eq "register"} {
+            lappend registers($clock,$group) $name
+          }
+        }
+        default {
+          fail "$key: record '$record' is not understood"
+        }
+      }
+    }
+    close $file
+
+    # structure, the same in every session
+    foreach clock {clk_dsp clk_rec clk_fe clk_reg} {
+      if {![info exists late($clock)]} {
+        fail "$key: $clock has no sinks"
+      }
+    }
+    set gate_regions [lsort [lmap gate $gates { lindex $gate 0 }]]
+    check [expr {$gate_regions eq [lsort $regional_gates]}] \
+      "$key: the trunk ends at gates [list $gate_regions], not at the three regional gates"
+    set gated 0
+    set total 0
+    foreach group {u_cg_filter u_cg_update u_cg_equalizer ungated} {
+      if {[info exists registers(clk_dsp,$group)]} {
+        incr total [llength $registers(clk_dsp,$group)]
+        if {$group ne "ungated"} {
+          incr gated [llength $registers(clk_dsp,$group)]
+        }
+      }
+    }
+    foreach name [array names registers clk_dsp,other:*] {
+      incr total [llength $registers($name)]
+    }
+    if {$total == 0} {
+      fail "$key: clk_dsp has no registers"
+    }
+    set share [expr {double($gated) / $total}]
+    if {$first} {
+      line "clk_dsp: %d registers, %d behind a regional gate (%.1f %%), %d macro clock pins; trunk of %d cells" \
+        $total $gated [expr {100 * $share}] \
+        [llength [lsearch -all -index 2 [lsearch -all -inline -index 0 $sinks clk_dsp] macro]] $trunk_count
+      line "clk_rec: %d west and %d east registers, %s" \
+        [llength $registers(clk_rec,west)] [llength $registers(clk_rec,east)] \
+        [expr {[info exists late(clk_rec,forwarded)] ? "rec_clk_out forwarded" : "no forwarded clock"}]
+      check [expr {$share >= $gated_share_limit}] \
+        [format "gated share %.1f %% under %.0f %%" [expr {100 * $share}] [expr {100 * $gated_share_limit}]]
+      check [info exists late(clk_rec,forwarded)] "clk_rec does not reach rec_clk_out"
+      line ""
+      line "%-12s %-16s %-16s %-12s %-16s %-16s %-12s" mode/corner "dsp insertion" "dsp skew" \
+        "gate spread" "rec insertion" "rec skew" "fwd - east"
+      set first 0
+    }
+
+    # clk_dsp
+    set dsp_insertion [maximum $late(clk_dsp)]
+    set dsp_skew [expr {$dsp_insertion - [minimum $late(clk_dsp)]}]
+    set dsp_ocv [expr {$dsp_insertion - [minimum $early(clk_dsp)]}]
+    set gate_late [lmap gate $gates { lindex $gate 2 }]
+    set gate_early [lmap gate $gates { lindex $gate 3 }]
+    set gate_spread [expr {max([maximum $gate_late] - [minimum $gate_late], [maximum $gate_early] - [minimum $gate_early])}]
+    check [expr {$dsp_insertion <= $dsp_insertion_limit}] \
+      [format "%s: clk_dsp insertion %.3f ns over %.1f" $key $dsp_insertion $dsp_insertion_limit]
+    check [expr {$dsp_skew <= $dsp_skew_limit}] [format "%s: clk_dsp skew %.3f ns over %.1f" $key $dsp_skew $dsp_skew_limit]
+    check [expr {$gate_spread <= $gate_spread_limit}] \
+      [format "%s: gate clock pins %.3f ns apart, over %.3f" $key $gate_spread $gate_spread_limit]
+
+    # clk_rec
+    set rec_registers [concat $late(clk_rec,west) $late(clk_rec,east)]
+    set rec_insertion [maximum $rec_registers]
+    set rec_skew [expr {$rec_insertion - [minimum $rec_registers]}]
+    set forward [expr {[lindex $late(clk_rec,forwarded) 0] - [mean $late(clk_rec,east)]}]
+    check [expr {$rec_insertion <= $rec_insertion_limit}] \
+      [format "%s: clk_rec insertion %.3f ns over %.1f" $key $rec_insertion $rec_insertion_limit]
+    check [expr {$rec_skew <= $rec_skew_limit}] [format "%s: clk_rec skew %.3f ns over %.1f" $key $rec_skew $rec_skew_limit]
+
+    line "%-12s %-16s %-16s %-12s %-16s %-16s %-12s" $key [format %.3f $dsp_insertion] \
+      [format "%.3f (%.3f)" $dsp_skew $dsp_ocv] [format %.3f $gate_spread] [format %.3f $rec_insertion] \
+      [format %.3f $rec_skew] [format %+.3f $forward]
+
+    # details kept for the tables below
+    set detail($key,trunk) $trunk
+    set detail($key,gates) $gates
+    foreach group {u_cg_filter u_cg_update u_cg_equalizer ungated} {
+      set values {}
+      foreach sink [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $sinks clk_dsp] $group] {
+        if {[lindex $sink 2] eq "register"} {
+          lappend values [lindex $sink 4]
+        }
+      }
+      if {[llength $values] == 0} {
+        fail "$key: no registers behind $group"
+      }
+      set detail($key,$group) [list [llength $values] [minimum $values] [mean $values] [maximum $values]]
+      foreach sink [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $sinks clk_dsp] $group] {
+        lassign $sink clock region kind name at_late at_early
+        if {$kind eq "macro"} {
+          set detail($key,macro,$name) [list $group $at_late [expr {$at_late - [mean $values]}]]
+          check [expr {$at_late >= [minimum $values]}] \
+            [format "%s: %s clocked %.3f ns before the earliest register of %s" $key $name \
+              [expr {[minimum $values] - $at_late}] $group]
+        }
+      }
+    }
+    foreach group {west east} {
+      set detail($key,rec,$group) [list [llength $late(clk_rec,$group)] [minimum $late(clk_rec,$group)] \
+        [mean $late(clk_rec,$group)] [maximum $late(clk_rec,$group)]]
+    }
+    set detail($key,rec,forwarded) [list 1 {*}[lrepeat 3 [lindex $late(clk_rec,forwarded) 0]]]
+    foreach clock {clk_fe clk_reg} {
+      set detail($key,$clock) [list [llength $late($clock)] [minimum $late($clock)] [mean $late($clock)] \
+        [maximum $late($clock)]]
+    }
+  }
+}
+
+line ""
+line "trunk and gates, late arrival at the cell output (gates: clock pin, gated clock)"
+set keys {}
+foreach mode $modes {
+  foreach corner $corners {
+    lappend keys "$mode $corner"
+  }
+}
+line "%-34s %s" node [join [lmap key $keys { format %-18s $key }] ""]
+set first_key [lindex $keys 0]
+foreach item $detail($first_key,trunk) {
+  set name [lindex $item 0]
+  set row {}
+  foreach key $keys {
+    set found [lsearch -inline -index 0 $detail($key,trunk) $name]
+    lappend row [format %-18.3f [lindex $found 1]]
+  }
+  line "%-34s %s" $name [join $row ""]
+}
+foreach gate $detail($first_key,gates) {
+  set name [lindex $gate 1]
+  set row {}
+  foreach key $keys {
+    set found [lsearch -inline -index 1 $detail($key,gates) $name]
+    lappend row [format %-18s [format "%.3f %.3f" [lindex $found 2] [lindex $found 4]]]
+  }
+  line "%-34s %s" $name [join $row ""]
+}
+
+line ""
+line "sinks by region: count, late arrival min / mean / max"
+foreach group {u_cg_filter u_cg_update u_cg_equalizer ungated rec,west rec,east rec,forwarded clk_fe clk_reg} {
+  set row {}
+  foreach key $keys {
+    lassign $detail($key,$group) count low middle high
+    lappend row [format %-24s [format "%.3f %.3f %.3f" $low $middle $high]]
+  }
+  line "%-18s %6d  %s" [string map {rec, clk_rec_} $group] $count [join $row ""]
+}
+
+line ""
+line "macro clock pins: region, late arrival and offset from the region's register mean"
+foreach name [lsort [lmap item [array names detail "$first_key,macro,*"] { lindex [split $item ,] end }]] {
+  set row {}
+  foreach key $keys {
+    lassign $detail($key,macro,$name) group at offset
+    lappend row [format %-18s [format "%.3f %+.3f" $at $offset]]
+  }
+  line "%-22s %-15s %s" $name $group [join $row ""]
+}
+
+line ""
+if {[llength $failures] == 0} {
+  line "result: PASS"
+} else {
+  line "result: FAIL"
+  foreach failure $failures {
+    line "  %s" $failure
+  }
+}
+set file [open $report w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+exit [expr {[llength $failures] > 0}]
