@@ -508,18 +508,71 @@ module garonne_sic
   // the clear writes zero rows through the lane results
   assign res_wdata = res_clear ? '0 : res_result;
 
-  for (genvar m = 0; m < 6; m++) begin : g_res
-    sram_2p_512x32 u_res (
-      .clk          (clk_update),
-      .read_enable  (res_read),
-      .read_addr    (res_read_addr),
-      .rdata        (res_rdata[32*m +: 32]),
-      .write_enable (res_write),
-      .write_addr   (res_write_addr),
-      .wdata        (res_wdata[32*m +: 32]),
-      .mask         (res_mask[32*m +: 32])
-    );
-  end
+  sram_2p_512x32 u_res0 (
+    .clk          (clk_update),
+    .read_enable  (res_read),
+    .read_addr    (res_read_addr),
+    .rdata        (res_rdata[31:0]),
+    .write_enable (res_write),
+    .write_addr   (res_write_addr),
+    .wdata        (res_wdata[31:0]),
+    .mask         (res_mask[31:0])
+  );
+
+  sram_2p_512x32 u_res1 (
+    .clk          (clk_update),
+    .read_enable  (res_read),
+    .read_addr    (res_read_addr),
+    .rdata        (res_rdata[63:32]),
+    .write_enable (res_write),
+    .write_addr   (res_write_addr),
+    .wdata        (res_wdata[63:32]),
+    .mask         (res_mask[63:32])
+  );
+
+  sram_2p_512x32 u_res2 (
+    .clk          (clk_update),
+    .read_enable  (res_read),
+    .read_addr    (res_read_addr),
+    .rdata        (res_rdata[95:64]),
+    .write_enable (res_write),
+    .write_addr   (res_write_addr),
+    .wdata        (res_wdata[95:64]),
+    .mask         (res_mask[95:64])
+  );
+
+  sram_2p_512x32 u_res3 (
+    .clk          (clk_update),
+    .read_enable  (res_read),
+    .read_addr    (res_read_addr),
+    .rdata        (res_rdata[127:96]),
+    .write_enable (res_write),
+    .write_addr   (res_write_addr),
+    .wdata        (res_wdata[127:96]),
+    .mask         (res_mask[127:96])
+  );
+
+  sram_2p_512x32 u_res4 (
+    .clk          (clk_update),
+    .read_enable  (res_read),
+    .read_addr    (res_read_addr),
+    .rdata        (res_rdata[159:128]),
+    .write_enable (res_write),
+    .write_addr   (res_write_addr),
+    .wdata        (res_wdata[159:128]),
+    .mask         (res_mask[159:128])
+  );
+
+  sram_2p_512x32 u_res5 (
+    .clk          (clk_update),
+    .read_enable  (res_read),
+    .read_addr    (res_read_addr),
+    .rdata        (res_rdata[191:160]),
+    .write_enable (res_write),
+    .write_addr   (res_write_addr),
+    .wdata        (res_wdata[191:160]),
+    .mask         (res_mask[191:160])
+  );
 
   // update lanes, lane i for hydrophone 4g + i
   logic [7:0]  step_valid;
