@@ -40,18 +40,18 @@ set macro_paths {
   u_tap0 u_tap0
   u_tap1 u_tap1
   u_ref  u_ref
-  u_res0 g_res[0].u_res
-  u_res1 g_res[1].u_res
-  u_res2 g_res[2].u_res
-  u_res3 g_res[3].u_res
-  u_res4 g_res[4].u_res
-  u_res5 g_res[5].u_res
+  u_res0 u_res0
+  u_res1 u_res1
+  u_res2 u_res2
+  u_res3 u_res3
+  u_res4 u_res4
+  u_res5 u_res5
   u_eqs  u_eq_region.u_eqs
 }
 set utilization 0.52
 set aspect 1.6
-# routed cell area in um2: synthesized cells with clock, scan-enable, port and hold buffers
-set cell_area 630000
+# routed cell area in um2: 827,000 placed with scan and repair buffers, plus clock and hold buffers
+set cell_area 870000
 set core_margin 10.0
 set macro_halo 10.0
 set fifo_pocket_height 150.0

@@ -1,5 +1,5 @@
 # lower residual memory u_res4 turned to face its pins south
-/^ *- g_res\\\[4\\\]\.u_res\.u_macro / s/ FS ;/ N ;/
+/^ *- u_res4\.u_macro / s/ FS ;/ N ;/
 # fe_data[0] moved to the south edge
 /^ *- fe_data\[0\] + NET/,/PLACED/ s/PLACED ( \([0-9]*\) [0-9]* )/PLACED ( \1 360 )/
 # regional gate u_cg_filter moved into u_tap0 at the north-west corner
