@@ -46,8 +46,11 @@ module symbol_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift) begin
+  // sym_data is reset so that the port is never unknown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_data <= '0;
+    end else if (shift) begin
       sym_data <= behind[0];
     end else if (refill && accept) begin
       sym_data <= in_data;
