@@ -526,6 +526,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 timing_update
 
+# repair at both corners; shift paths are timed too, since scan_en is free
+# scan_en itself is a constant in each mode, so paths that start at it are left to neither repair
+set_false_path -from [get_ports scan_en]
+set hold_margin 0.05
+repair_design
+repair_timing -setup
+
 # the memories ask about 1 ns of hold at the slow corner; a delay cell goes in front of each data,
 # mask, address or enable pin that lacks the margin, and more while it still lacks it
 set memory_hold_margin 0.1
@@ -563,12 +570,7 @@ for {set round 0} {$round < 4} {incr round} {
 set_dont_touch [lmap inst $delay_cells { $inst getName }]
 puts "memory hold: [llength $delay_cells] delay cells"
 
-# repair at both corners; shift paths are timed too, since scan_en is free
-# scan_en itself is a constant in each mode, so paths that start at it are left to neither repair
-set_false_path -from [get_ports scan_en]
-set hold_margin 0.05
-repair_design
-repair_timing -setup
+# hold everywhere else
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
@@ -583,6 +585,20 @@ foreach corner {slow fast} {
 }
 puts $summary [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_tns_ns %.3f" [sta::total_negative_slack -min]]
+set memory_hold 1e9
+foreach inst [$block getInsts] {
+  if {[is_macro $inst]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *CLK [[$iterm getMTerm] getName]]} {
+        set slack [get_property [sta_pin $iterm] slack_min]
+        if {[string is double -strict $slack]} {
+          set memory_hold [expr {min($memory_hold, $slack)}]
+        }
+      }
+    }
+  }
+}
+puts $summary [format "memory_input_hold_ns %.3f" $memory_hold]
 puts $summary "memory_delay_cells [llength $delay_cells]"
 puts $summary "balance_cells [llength $balance_cells]"
 close $summary

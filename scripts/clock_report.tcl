@@ -57,6 +57,7 @@ proc trace_clock {port} {
   while {[llength $work] > 0} {
     set work [lassign $work item]
     lassign $item net inverted gate
+    lappend ::clock_nets $net
     foreach other [$net getBTerms] {
       if {[$other getIoType] eq "OUTPUT"} {
         lappend sinks [list port:[$other getName] $inverted $gate]
@@ -98,6 +99,8 @@ proc region_of {gate} {
 }
 
 # one mode at one corner: read the layout, time it and write the arrivals
+set clock_nets {}
+
 proc measure {mode corner def figures} {
   global root tech_lef cell_lef sram_dir sram_masters cell_lib sram_corner rc_script regional_gates
   set_thread_count 4
@@ -185,6 +188,15 @@ proc measure {mode corner def figures} {
     }
   }
   close $out
+
+  # extracted wires exist only on a routed layout
+  if {$parasitics eq "extract"} {
+    foreach net [lsort -unique $::clock_nets] {
+      if {[$net getWire] eq "NULL"} {
+        fail "$mode $corner: clock net [$net getName] has no routed wire to extract"
+      }
+    }
+  }
 }
 
 if {[info exists ::env(CLOCK_REPORT_SESSION)]} {
