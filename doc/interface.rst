@@ -208,7 +208,12 @@ any order and together. At power-up every reset is held low for at least
 No port accepts a transfer while the logic behind it is in reset:
 
 - fe words presented while either side of the sample FIFO is in reset are
-  discarded;
+  discarded. After rst_fe_n rises, the words presented at the first three
+  clk_fe edges are discarded and the word at the fourth edge is the first one
+  kept, because the write side waits two clk_fe cycles for the read side's
+  state through a synchronizer that its own reset cleared. After the clk_dsp
+  side is released the write side resumes within three clk_fe edges, long
+  before the memory clear ends;
 - reg_ack stays low while clk_reg logic is in reset, and a request held across
   the release is answered after it;
 - sym_valid is low while clk_dsp logic is in reset, and the symbol FIFO is

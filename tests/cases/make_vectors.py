@@ -413,14 +413,14 @@ def resets():
     s.sample()
     s.read_status()
 
-    # rst_fe_n again: both FIFO sides are out of reset from the third clk_fe edge
-    # after the release, so a set that starts there is kept
+    # rst_fe_n again: words presented at the first three clk_fe edges after the
+    # release are discarded, and a set that starts at the fourth is kept
     s.slot()
     s.sample(range(3))
     s.idle(1)
     s.reset(RESET_FE)
-    s.fe_discarded(0, 0x0F0F, 0x7070)
-    s.idle(1)
+    for _ in range(3):
+        s.fe_discarded(0, 0x0F0F, 0x7070)
     s.sample()
     s.read_status()
     s.slot()
