@@ -1,0 +1,118 @@
+TOP := garonne_sic
+MAC_LANES := 2
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# stage folders and results
+BUILD := build/$(TOP)
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# flow/flow.mk builds the layout from SYNTH_NETLIST and these constraints; it writes the placed and
+# stitched design as PLACED_DEF and PLACED_NETLIST and the routed one as FINAL_DEF and FINAL_GDS
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+PLACED_NETLIST := $(BUILD)/place/$(TOP).v
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all ci rtl-lint vectors vectors-check bench synth eqcheck early signoff clean FORCE
+
+all: synth
+
+include tools/tools.mk
+
+DESIGN_JSON := design.json
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+ifeq ($(RTL_FILES),)
+$(error design.json lists no RTL files)
+endif
+
+# content stamps
+# a stage depends on a stamp that holds the sums of its inputs and settings; the stamp is rewritten
+# only when they change, so a stage is redone on a change of content, never of a date
+# $(call content_stamp,FILES,WORDS)
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# lint
+rtl-lint:
+	verilator --lint-only -Wno-SPECIFYIGN tests/kit_lint.vlt --top-module $(TOP) -f tests/sim/kit_models.f $(RTL_FILES)
+
+# testbench vectors from the reference models
+vectors:
+	python3 tests/cases/make_vectors.py
+
+vectors-check:
+	python3 tests/cases/make_vectors.py --check
+
+# testbench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,MAC_LANES=$(MAC_LANES) $(SYNTHESIS_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@rm -rf $(SYNTH_STAGES)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
+	@start=$$SECONDS; \
+	if ! $(SYNTHESIZE) $(SYNTH_DIR) $(MAC_LANES) $(FUNC_SDC) $(SYNTH_DIR)/files.txt > $(SYNTH_DIR)/synth.log 2>&1; then \
+	  tail -30 $(SYNTH_DIR)/synth.log; exit 1; \
+	fi; \
+	echo "seconds $$((SECONDS - start))" > $(SYNTH_DIR)/time.txt
+	@awk '$$3 ~ /^sg13g2_|^RM_/ { total += $$1; if ($$3 !~ /^sg13g2_(buf|tie)/) logic += $$1 } \
+	  END { printf "cells %d\nlogic_cells %d\n", total, logic }' $(SYNTH_DIR)/cells.txt > $(SYNTH_DIR)/counts.txt
+	@echo "synthesis: $$(paste -sd' ' $(SYNTH_DIR)/counts.txt), $$(cat $(SYNTH_DIR)/time.txt)"
+
+# layout, clock trees and simulation checks
+include flow/flow.mk
+include flow/cts.mk
+include tools/sim.mk
+
+# equivalence of the placed and stitched netlist with the RTL
+eqcheck: $(BUILD)/eqcheck/passed
+
+$(BUILD)/eqcheck/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(PLACED_NETLIST) $(SYNTH_DIR)/inputs.sha tools/eqcheck.sh tools/tools.mk,$(EQUIVALENCE_VERSION))
+
+$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck/inputs.sha
+	@rm -f $@
+	$(PROVE_EQUAL) $(PLACED_NETLIST) $(SYNTH_STAGES) $(BUILD)/eqcheck $(MAC_LANES) $(SYNTH_DIR)/files.txt
+	@touch $@
+
+# constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# whole sign-off
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG)
+
+# continuous integration: each step runs even after a failure, and the summary lists them all
+CI_STEPS := vectors-check rtl-lint bench synth place floorplan-check floorplan-check-case eqcheck early
+
+ci:
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/ci_summary.txt; status=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; status=1; fi; \
+	  printf '%-4s  %-22s %5d s\n' $$result $$step $$((SECONDS - start)) >> $(BUILD)/ci_summary.txt; \
+	done; \
+	echo "== test summary"; cat $(BUILD)/ci_summary.txt; \
+	echo "$$(grep -c '^PASS' $(BUILD)/ci_summary.txt) passed, $$(grep -c '^FAIL' $(BUILD)/ci_summary.txt) failed"; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD) build/signoff build/signoff-bench
