@@ -69,6 +69,8 @@ coarse_cells: true
 clock: [clk_dsp, clk_fe, clk_reg, clk_rec]
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_dsp_n: 0, rst_fe_n: 0, rst_reg_n: 0, rst_rec_n: 0}
+reset_cycles: 4
 hints: ['inputs/stages']
 threads: 8
 budget_wall_s: 1800
