@@ -1,0 +1,207 @@
+garonne_sic
+===========
+
+garonne_sic is the self-interference canceller of a full-duplex underwater
+acoustic modem. Eight hydrophones and the projector's own reference signal
+arrive from the converter front end as complex baseband samples at 24 kS/s.
+For each hydrophone the block estimates the projector's leakage with a
+256-tap filter, subtracts it, and adapts the taps by dichotomous coordinate
+descent recursive least squares (DCD-RLS). A cubic Farrow resampler removes
+far-end Doppler from the eight residuals, and an eight-channel fractionally
+spaced decision-feedback equalizer turns them into soft symbols for the
+decoder. A 136-bit recording bus of the storage subsystem passes through the
+block from west to east.
+
+The block is one flat level in IHP SG13G2 with ten kit SRAMs. Its main clock,
+clk_dsp, runs at 118 MHz and reaches three regional clock gates through a
+planned trunk.
+
+The other parts of the specification are:
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   spec
+   spec_equalizer
+   clocking
+   floorplan
+   integration
+   design_review
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock and region
+     - function
+   * - fe_fifo
+     - clk_fe write, clk_dsp read, ungated
+     - asynchronous FIFO of 16 words of 36 bits with Gray pointers
+   * - sequencer
+     - clk_dsp, ungated
+     - set framing, pass schedule, region enables, memory clear after reset,
+       status counters
+   * - mac_lane, MAC_LANES copies
+     - filter
+     - complex multiply-accumulate for the FIR, residual and correlation
+   * - update_lane, four copies
+     - update
+     - shift-add update of one 48-bit residual entry a cycle
+   * - dcd_control
+     - update
+     - leading coordinate, step choice for each hydrophone, tap write
+   * - resampler
+     - equalizer
+     - cubic Farrow on eight channels, rate offset from a register
+   * - equalizer
+     - equalizer
+     - eight-channel T/2 DFE, 8 feedforward taps a channel, 16 feedback
+       taps, LMS
+   * - symbol_fifo
+     - clk_dsp, ungated
+     - four-word output FIFO on the valid/ready stream
+   * - reg_port
+     - clk_reg
+     - request/acknowledge register port and register file
+   * - settings_crossing
+     - clk_reg and clk_dsp, ungated
+     - settings shadows and status snapshot, moved by one toggle handshake
+   * - rec_pipe
+     - clk_rec
+     - two register stages of the recording bus, west and east
+
+MAC_LANES is 2. Three lanes shorten only the FIR passes and were not needed
+for the cycle budget (see Pass schedule).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - u_ref
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - word j: x[n-j] and lag j
+   * - u_tap0, u_tap1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - tap k of hydrophone pairs (0, 1) and (4, 5) in u_tap0, (2, 3) and
+       (6, 7) in u_tap1
+   * - u_res0 to u_res5
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - row g*256 + k: residual entry k of hydrophones 4g to 4g+3, 192 bits
+       over the six macros; port A reads, port B writes
+   * - u_eqs
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 80 DFE coefficients, 64 feedforward delay words, 32 Farrow history
+       words
+
+Each macro stands behind a wrapper that ties A_DLY and B_DLY to 1 and the
+BIST inputs inactive. The read data is registered at the macro with no logic
+in front of the register, because the access time at the slow corner is 6.4
+to 6.7 ns of the 8.474 ns period. Memory contents survive a reset, so the
+sequencer clears them after rst_dsp_n.
+
+Processing
+----------
+
+A sample set is processed in passes that share the single port of u_ref:
+the reference pass, the FIR passes, the correlation passes and the DCD
+updates of the two hydrophone groups. Pass schedule gives their cycles. At
+two MAC lanes a set takes 3,644 cycles at nu = 2 and 4,204 at most at
+nu = 3, against the specification's 4,500 of the 4,917 cycles in a sample
+period. The resampler and equalizer then work on the set's residuals in
+their own region, in under 600 cycles, while the canceller waits for the
+next set.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - scan_en
+     - regional gates
+   * - func
+     - clk_dsp 8.474 ns, clk_fe 81.38 ns, clk_reg 40 ns, clk_rec 10 ns
+     - 0
+     - driven by the sequencer
+   * - shift
+     - every clock 40 ns
+     - 1
+     - held open by their test enable
+
+Eight scan chains are stitched after placement: two in the filter region and
+one in each other region on clk_dsp (five), and one each on clk_fe, clk_reg and
+clk_rec. No chain crosses a clock or a gate. Reset synchronizers and every
+synchronizer stage but the last stay out of the chains, since a shifted value
+there would reset a domain or break a synchronizer.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - SRAM read to its register
+     - 6.4 to 6.7 ns of access at the slow corner, about 0.8 ns of slack
+   * - register to SRAM input, hold
+     - the macros need about 1.0 ns of hold at the slow corner and 0.4 ns
+       at the fast corner; data, mask and address inputs get delay cells
+   * - sequencer to a gate's enable
+     - one cycle, about 5.5 ns of slack with the gates beside their enable
+       registers
+   * - recording bus, west stage to east stage
+     - about 2.3 mm and 2 ns of buffered wire in 9.7 ns
+   * - rec_out against rec_clk_out
+     - the forwarded clock leaves from the east stage's branch, within about
+       0.35 ns of the east stage's clock
+   * - sym_ and reg_ ports
+     - registered at the pins, about 4.8 ns and 18 ns left
+
+Setup is timed with 5% on-chip variation and the specification's
+uncertainty at the slow corner, and hold at both corners.
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - hazard
+     - treatment
+   * - SRAM read path close to the period
+     - read data registered at the macro
+   * - SRAM input hold of about 1.0 ns at the slow corner
+     - a delay cell on each SRAM input that needs one
+   * - regional gate enable is a one-cycle path
+     - gates and their enable registers together at the trunk's end
+   * - recording-bus latency and tracks
+     - two stages only, balanced clk_rec branches, Metal5 corridor over the
+       lower residual strip
+   * - stale taps after reset
+     - clear of every memory before the first set
+   * - reset in the middle of a set
+     - fixed channel order; the partial set is dropped and counted
+   * - one side of a crossing in reset
+     - both sides cleared through synchronizers, register set carried again
+   * - settings written during a sample
+     - applied at the next boundary from ungated shadows
+   * - status read from clk_reg
+     - a snapshot carried by the handshake, never a counter in motion
+   * - rst_rec_n release
+     - stages without reset, output mask released in step with the data
+   * - decoder stalls sym_ready
+     - ungated symbol FIFO; a word that finds it full is dropped and counted
+   * - scan shift through gated regions
+     - gates opened by test enable; chains do not cross gates or clocks
