@@ -26,6 +26,11 @@ synth = "build/garonne_sic/synth/garonne_sic.v"
 def = "build/garonne_sic/final/garonne_sic.def"
 gds = "build/garonne_sic/final/garonne_sic.gds"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field lies above bit 23 (RATE is the widest), so writes ignore these bits"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
