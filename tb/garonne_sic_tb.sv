@@ -1728,7 +1728,7 @@ module garonne_sic_tb;
     test_name = "workload";
     seed = 1;
     period_dsp = 8.474;
-    watchdog_ns = 8.0e6;
+    watchdog_ns = 12.0e6;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_dsp));

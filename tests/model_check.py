@@ -153,11 +153,69 @@ def quiet_reference():
     check(not model.tap_re.any() and not model.tap_im.any(), "quiet reference: taps hold at 0")
 
 
+def rounding_tie():
+    """y = (2^14 + sum) >>> 15 rounds a sum on half an LSB up, also when odd
+    products form it."""
+    cases = [
+        ([16384], 1, "0.5 rounds up to 1"),
+        ([16383], 0, "0.5 - 2^-15 rounds down to 0"),
+        ([-16384], 0, "-0.5 rounds up to 0"),
+        ([-16385], -1, "-0.5 - 2^-15 rounds down to -1"),
+        ([4097, 4095, 4097, 4095], 1, "four odd products summing to 0.5 round up to 1"),
+        ([-3, 16387, 32767, -32767], 1, "odd products summing to 0.5 round up to 1"),
+    ]
+    for history, y, text in cases:
+        model = Canceller()
+        count = len(history)
+        model.tap_re[0, :count] = 1
+        model.tap_im[1, :count] = -1
+        model.history_re[:count] = history
+        e_re, _ = model.fir_pass(0, 0, 0)
+        _, e_im = model.fir_pass(1, 0, 0)
+        check(-e_re == y and -e_im == y, "FIR rounding tie, Re and Im: " + text)
+
+
+def residual_saturation():
+    """sat_24 holds r at 2^23 - 1 and -2^23 in the correlation pass and in
+    the DCD update, and a tie of saturated entries takes the lower k."""
+    top = 2 ** 23 - 1
+    model = Canceller(Settings(lambda_shift=15))
+    model.history_re[0] = 32767
+    model.history_im[0] = 32767
+    model.res_re[3, 0] = top - 1000
+    model.res_im[3, 0] = top - 1000
+    model.correlation_pass(3, 32767, 32767)
+    check(model.res_re[3, 0] == top, "correlation pass: Re r saturates at 2^23 - 1")
+    model.res_im[3, 0] = top - 1000
+    model.correlation_pass(3, 32767, -32767)
+    check(model.res_im[3, 0] == top, "correlation pass: Im r saturates at 2^23 - 1")
+    model.res_re[3, 0] = -top + 1000
+    model.correlation_pass(3, -32767, -32767)
+    check(model.res_re[3, 0] == -top - 1, "correlation pass: Re r saturates at -2^23")
+
+    model = Canceller(Settings(step_exp=15, step_bits=1, lag_floor=16))
+    model.lag_re[0] = 32767
+    model.lag_re[1] = -32767
+    model.res_re[3, 0] = top
+    model.res_re[3, 1] = top - 1
+    entry = model.dcd_update(0)
+    check(entry["p"] == 0 and model.res_re[3, 0] == top - 32767 * 256 and model.res_re[3, 1] == top,
+          "DCD update: r_p falls by the step, and its neighbour saturates at 2^23 - 1")
+
+    model = Canceller()
+    model.res_re[1, 9] = top
+    model.res_re[2, 5] = top
+    model.res_im[3, 7] = top
+    check(model.leading_coordinate(0) == 5, "coordinate: equal saturated entries take the lower k")
+
+
 def main():
     directed_step()
     conjugate_column()
     convergence()
     quiet_reference()
+    rounding_tie()
+    residual_saturation()
     if failures:
         print("MODEL CHECK FAIL: %d" % len(failures))
         return 1

@@ -13,6 +13,7 @@ vectors differ.
 """
 
 import argparse
+import copy
 import filecmp
 import sys
 import tempfile
@@ -220,6 +221,44 @@ class Scenario:
                 file.write(f"{word:08x}\n")
 
 
+TIE = 1 << 14
+TIE_MODULUS = 1 << 15
+
+
+def fir_sum(model, hydrophone, x):
+    """conj(h) x summed over the taps for the next set, whose x[n] is x."""
+    history_re = np.concatenate(([x[0]], model.history_re[:-1]))
+    history_im = np.concatenate(([x[1]], model.history_im[:-1]))
+    tap_re = model.tap_re[hydrophone]
+    tap_im = model.tap_im[hydrophone]
+    return (int((tap_re * history_re + tap_im * history_im).sum()),
+            int((tap_re * history_im - tap_im * history_re).sum()))
+
+
+def tie_sample(model, x, hydrophone, part):
+    """x[n] that puts one part of a hydrophone's FIR sum on a rounding tie.
+
+    The sum is a tie when it is 2^14 modulo 2^15: y lies exactly half an LSB
+    above an integer, and the specification rounds it up. One component of
+    x[n] is solved for through tap 0, which needs an odd weight; of the two
+    solutions the louder is taken. Returns the sample and whether it ties.
+    """
+    index = 0 if part == "re" else 1
+    tap_re = int(model.tap_re[hydrophone, 0])
+    tap_im = int(model.tap_im[hydrophone, 0])
+    weights = (tap_re, tap_im) if part == "re" else (-tap_im, tap_re)
+    for component in (0, 1):
+        if weights[component] & 1:
+            sample = list(x)
+            sample[component] = 0
+            offset = fir_sum(model, hydrophone, sample)[index]
+            value = (TIE - offset) * pow(weights[component] % TIE_MODULUS, -1, TIE_MODULUS) % TIE_MODULUS
+            sample[component] = max(value, value - TIE_MODULUS, key=abs)
+            assert fir_sum(model, hydrophone, sample)[index] % TIE_MODULUS == TIE
+            return tuple(sample), True
+    return x, False
+
+
 def start(scenario, settings):
     for address, value in settings.items():
         scenario.write(address, value, now=True)
@@ -275,7 +314,8 @@ def random_setting(rng, address):
 
 
 def settings():
-    s = Scenario("settings", 13, "each field written at a random point of a sample; the next set uses it")
+    s = Scenario("settings", 13, "each field written at a random point of a sample; the next set uses it; "
+                 "then the smallest DCD step with rounding ties and saturated residual correlation")
     start(s, {CONTROL: 0xB})
     order = [CONTROL, DCD, LAG_FLOOR, RATE, EQ] * 3
     s.rng.shuffle(order)
@@ -298,8 +338,87 @@ def settings():
     s.slot()
     s.read_status()
     s.read_settings()
+
+    # the smallest step (step_exp 0, step_bits 1) and the longest window,
+    # from memories cleared by rst_dsp_n
+    s.slot()
+    s.write(CONTROL, 0xB, now=True)
+    s.write(DCD, dcd_value(3, 15, 0, 1), now=True)
+    s.write(LAG_FLOOR, 0x10, now=True)
+    s.wait_ready()
+    s.reset(RESET_DSP)
+    correlated_sets(s, 144, 16, 8)
+    s.slot()
+    s.read_status()
+    s.read_settings()
     s.end()
     return s
+
+
+def saturated_tie(model, words, group):
+    """Whether the coordinate search of the next set meets two equal entries
+    at positive saturation in the group."""
+    probe = copy.deepcopy(model)
+    probe.reference_pass(*words[8])
+    errors = [probe.fir_pass(h, *words[h]) for h in range(canceller.HYDROPHONES)]
+    for h in range(canceller.HYDROPHONES):
+        probe.correlation_pass(h, *errors[h])
+    rows = slice(group * canceller.GROUP_SIZE, (group + 1) * canceller.GROUP_SIZE)
+    largest = np.maximum(np.abs(probe.res_re[rows]), np.abs(probe.res_im[rows])).max(axis=0)
+    limit = (1 << (canceller.RESIDUAL_BITS - 1)) - 1
+    return bool(largest.max() == limit and np.count_nonzero(largest == limit) >= 2)
+
+
+def correlated_sets(s, count, im_ties, re_ties):
+    """Loud, fully correlated hydrophones against a full-scale QPSK reference.
+
+    Hydrophone 3 carries x[n] and hydrophone 2 carries x[n-1], so Re r_0 of
+    the one and Re r_1 of the other grow by about 65,500 a set. Hydrophones 7
+    and 6 carry the same turned by -90 degrees, which drives Im instead. Both
+    pairs reach positive saturation together, and the coordinate search then
+    meets equal saturated entries and must take the lower k. Hydrophones 0
+    and 4 carry a quarter of x[n] + x[n-1], and 1 and 5 noise. In the first
+    sets x[n] puts the FIR sum of a hydrophone on a rounding tie, first in Im
+    and then in Re, which works because one-LSB steps leave odd taps.
+    """
+    full = 32767
+    previous = (0, 0)
+    ties = 0
+    saturated_sets = [0, 0]
+    for index in range(count):
+        x = (int(s.rng.choice([-full, full])), int(s.rng.choice([-full, full])))
+        if index < im_ties + re_ties:
+            part, targets = ("im", (0, 4, 2, 6)) if index < im_ties else ("re", (1, 5, 3, 7))
+            for hydrophone in targets:
+                x, tied = tie_sample(s.canceller, x, hydrophone, part)
+                if tied:
+                    ties += 1
+                    break
+        late = previous
+        # hydrophones 3 and 7 start one set late, level with 2 and 6
+        now = x if index > 0 else (0, 0)
+        noise = [tuple(int(v) for v in s.rng.integers(-2000, 2001, size=2)) for _ in range(2)]
+        words = [
+            ((x[0] + late[0]) // 4, (x[1] + late[1]) // 4),
+            noise[0],
+            late,
+            now,
+            ((x[1] + late[1]) // 4, -(x[0] + late[0]) // 4),
+            noise[1],
+            (late[1], -late[0]),
+            (now[1], -now[0]),
+            x,
+        ]
+        for group in range(canceller.GROUPS):
+            saturated_sets[group] += saturated_tie(s.canceller, words, group)
+        s.slot()
+        for channel, word in enumerate(words):
+            s.fe(channel, *word)
+        previous = x
+
+    # the stimulus must reach the cases it is built for
+    if ties < (im_ties + re_ties) // 2 or min(saturated_sets) < 5:
+        raise RuntimeError(f"correlated sets: {ties} rounding ties, saturated ties in {saturated_sets} sets")
 
 
 def framing():
