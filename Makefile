@@ -19,7 +19,7 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all ci rtl-lint vectors vectors-check bench synth eqcheck early signoff clean FORCE
+.PHONY: all ci rtl-lint vectors vectors-check bench synth eqcheck early signoff signoff-run clean FORCE
 
 all: synth
 
@@ -94,25 +94,36 @@ $(BUILD)/eqcheck/passed: $(BUILD)/eqcheck/inputs.sha
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# whole sign-off
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+# whole sign-off: the command on the routed design, then the project's own checks
+SIGNOFF_STEPS := signoff-run scan-flush reset-known floorplan-check clock-report-final
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS),$(BUILD)/signoff_summary.txt)
+
+signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG)
 
-# continuous integration: each step runs even after a failure, and the summary lists them all
+# $(call run_steps,TARGETS,SUMMARY)
+# runs each target, goes on after a failure, prints a pass/fail summary and fails if any step failed
+define run_steps
+@mkdir -p $(dir $(2))
+@rm -f $(2); status=0; \
+for step in $(1); do \
+  start=$$SECONDS; \
+  echo "== $$step"; \
+  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; status=1; fi; \
+  printf '%-4s  %-22s %5d s\n' $$result $$step $$((SECONDS - start)) >> $(2); \
+done; \
+echo "== summary"; cat $(2); \
+echo "$$(grep -c '^PASS' $(2)) passed, $$(grep -c '^FAIL' $(2)) failed"; \
+exit $$status
+endef
+
+# continuous integration
 CI_STEPS := vectors-check rtl-lint bench synth place floorplan-check floorplan-check-case eqcheck early
 
 ci:
-	@mkdir -p $(BUILD)
-	@rm -f $(BUILD)/ci_summary.txt; status=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$SECONDS; \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; status=1; fi; \
-	  printf '%-4s  %-22s %5d s\n' $$result $$step $$((SECONDS - start)) >> $(BUILD)/ci_summary.txt; \
-	done; \
-	echo "== test summary"; cat $(BUILD)/ci_summary.txt; \
-	echo "$$(grep -c '^PASS' $(BUILD)/ci_summary.txt) passed, $$(grep -c '^FAIL' $(BUILD)/ci_summary.txt) failed"; \
-	exit $$status
+	$(call run_steps,$(CI_STEPS),$(BUILD)/ci_summary.txt)
 
 clean:
 	rm -rf $(BUILD) build/signoff build/signoff-bench
