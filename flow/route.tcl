@@ -1,0 +1,158 @@
+source [file dirname [info script]]/setup.tcl
+
+# the tree is built; scan_en stays free, so that hold repair also pads the shift paths
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+load_design cts
+set_false_path -from [get_ports scan_en]
+
+# the trunks keep the layers that the tree stage gave them
+set_routing_layers -signal $signal_layers -clock Metal5-TopMetal1
+
+set summary_file $stage_dir/route_summary.txt
+file delete -force $summary_file
+
+proc record {name value} {
+  set summary [open $::summary_file a]
+  puts $summary "$name $value"
+  close $summary
+}
+
+proc record_timing {label} {
+  record ${label}_setup_wns_slow_ns [format %.3f [sta::worst_slack -max -scene slow]]
+  record ${label}_setup_tns_slow_ns [format %.3f [sta::total_negative_slack -max -scene slow]]
+  record ${label}_hold_wns_fast_ns [format %.3f [sta::worst_slack -min -scene fast]]
+  record ${label}_hold_tns_fast_ns [format %.3f [sta::total_negative_slack -min -scene fast]]
+  record ${label}_hold_wns_slow_ns [format %.3f [sta::worst_slack -min -scene slow]]
+}
+
+proc report_paths {label} {
+  report_checks -path_delay max -group_path_count 5 -scene slow -fields {slew cap fanout} -digits 3 \
+    > $::stage_dir/${label}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -scene fast -fields {slew cap fanout} -digits 3 \
+    > $::stage_dir/${label}_hold.rpt
+}
+
+proc seconds_since {start} {
+  return [format %.0f [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# overflow in tracks, summed over the congested gcell edges of the router's report; the report
+# stops at 20,000 edges, so beyond that the sum is a lower bound
+proc route_overflow {file} {
+  set overflow 0
+  set edges 0
+  if {[file exists $file]} {
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+      if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+        incr overflow [expr {$usage - $capacity}]
+        incr edges
+      }
+    }
+    close $report
+  }
+  return [list $overflow $edges]
+}
+
+# violations left in a detailed route report
+proc router_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $count
+}
+
+# global route
+step "global route"
+set start [clock milliseconds]
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_file $stage_dir/congestion.rpt
+file delete -force $congestion_file
+global_route -allow_congestion -congestion_report_file $congestion_file -verbose
+estimate_parasitics -global_routing
+record_timing global_route
+
+# antennas on the global routes; diodes need room, so fill comes later
+step "antenna repair"
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+record global_antenna_nets [check_antennas -report_file $stage_dir/antenna_global.rpt]
+
+# repair only where the global routes miss timing; the edits are rerouted incrementally
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack -max -scene slow]
+set hold_slack [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+set hold_margin 0.05
+set repaired [expr {$setup_slack < 0.0 || $hold_slack < 0.0}]
+if {$repaired} {
+  step "timing repair"
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  file delete -force $congestion_file
+  global_route -end_incremental -congestion_report_file $congestion_file
+  estimate_parasitics -global_routing
+  record_timing repaired
+}
+record timing_repair $repaired
+lassign [route_overflow $congestion_file] overflow edges
+record route_overflow_tracks $overflow
+record congested_gcell_edges $edges
+record global_route_seconds [seconds_since $start]
+report_paths global
+write_guides $stage_dir/$design.guide
+write_def $stage_dir/${design}_global.def
+
+# detailed routing starts only from a global route without overflow
+if {$overflow > 0} {
+  error "route: the global route leaves $overflow tracks of overflow on $edges gcell edges, see $congestion_file"
+}
+
+# fill cells go in before detailed routing, which then routes around them; decap cells would break Metal1 spacing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+step fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+step "detailed route"
+set start [clock milliseconds]
+set drc_file $stage_dir/drc.rpt
+detailed_route -output_drc $drc_file -verbose 1
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+
+# a second round for antennas that the route left: diodes where fill stood, then the route again
+if {$antennas > 0} {
+  step "antenna round"
+  record first_route_antenna_nets $antennas
+  remove_fillers
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $drc_file -verbose 1
+  set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+}
+record router_violations [router_violations $drc_file]
+record antenna_nets $antennas
+record detailed_route_seconds [seconds_since $start]
+
+# timing on extracted wires of the nominal rules, an estimate ahead of sign-off's own extraction
+step extraction
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $stage_dir/$design.spef
+read_spef $stage_dir/$design.spef
+record_timing routed
+report_paths routed
+
+save_stage
+step done
