@@ -1,0 +1,124 @@
+# routing on the tree stage's database, the finished layout, its GDS and the hand-off views
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
+ROUTE_DEF := $(BUILD)/route/$(TOP).def
+FINAL_DB := $(BUILD)/final/$(TOP).odb
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+FINAL_PHYSICAL_NETLIST := $(BUILD)/final/$(TOP)_physical.v
+CONGESTION_PICTURE := $(BUILD)/route/congestion.png
+CONGESTION_REPORT := $(BUILD)/route/congestion_map.txt
+GDS_CASE := tests/cases/gds_faults
+GDS_CASE_DIR := $(BUILD)/gds-case
+VIEWS_DIR := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(master).gds)
+LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+SRAM_MASTERS := $(shell echo 'source flow/settings.tcl; puts $$sram_masters' | tclsh 2>/dev/null)
+
+ifeq ($(SRAM_MASTERS),)
+$(error flow/settings.tcl gives no memory masters)
+endif
+
+.PHONY: route final gds gds-check gds-check-case congestion-map views
+
+# global route, antennas, repair where needed, fill and detailed route; the stage stops after the
+# global route if that leaves overflow
+route: $(ROUTE_DB)
+
+$(BUILD)/route/inputs.sha: $(CTS_DB) FORCE
+	$(call content_stamp,$(BUILD)/cts/inputs.sha $(FLOW_COMMON) flow/route.tcl,$(LAYOUT_VERSION))
+
+$(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD)/route/inputs.sha
+	$(call layout_stage,route)
+	@echo "route: $$(paste -sd' ' $(BUILD)/route/route_summary.txt)"
+
+# the congestion map is drawn from the global routes, also when they overflow
+congestion-map: $(CONGESTION_PICTURE)
+
+$(CONGESTION_PICTURE): $(BUILD)/route/$(TOP).guide scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/route/$(TOP)_global.def $< \
+	  "$$(echo 'source flow/settings.tcl; puts $$route_adjustment' | tclsh)" $@ $(CONGESTION_REPORT) $(KIT_LEFS)
+
+# the finished database, DEF and netlists
+final: $(FINAL_DEF)
+
+$(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
+	$(call content_stamp,$(BUILD)/route/inputs.sha $(FLOW_COMMON) flow/final.tcl,$(LAYOUT_VERSION))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_PHYSICAL_NETLIST) &: $(BUILD)/final/inputs.sha
+	$(call layout_stage,final)
+
+# GDS from the final DEF and the kit's cell and memory layouts
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py scripts/check_gds.py
+	$(GDS_PYTHON) scripts/gds_merge.py $(FINAL_DEF) $(TOP) $(LAYER_MAP) $@.next --lef $(KIT_LEFS) --gds $(KIT_GDS)
+	$(GDS_PYTHON) scripts/check_gds.py $@.next $(TOP)
+	@mv $@.next $@
+
+gds-check: $(FINAL_GDS)
+	$(GDS_PYTHON) scripts/check_gds.py $(FINAL_GDS) $(TOP)
+
+# the check must fail on a strap added on TopMetal2 and on a renamed top cell
+gds-check-case: $(FINAL_GDS)
+	@rm -rf $(GDS_CASE_DIR)
+	$(GDS_PYTHON) $(GDS_CASE)/make_faults.py $(FINAL_GDS) $(TOP) $(GDS_CASE_DIR)
+	@while read -r file expected; do \
+	  if $(GDS_PYTHON) scripts/check_gds.py $(GDS_CASE_DIR)/$$file $(TOP) > $(GDS_CASE_DIR)/$$file.log; then \
+	    echo "gds-check-case: $$file passed"; exit 1; \
+	  fi; \
+	  grep -qF "$$expected" $(GDS_CASE_DIR)/$$file.log || \
+	    { echo "gds-check-case: $$file failed without '$$expected'"; exit 1; }; \
+	done < $(GDS_CASE)/expected.txt
+	@echo "gds-check-case: every faulty layout fails the check"
+
+# hand-off views: LEF abstract, Liberty for each mode and corner, SPEF for each corner, netlist, SDC, GDS
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF) flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_CORNER=$* EXTRACT_SPEF=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl > $(VIEWS_DIR)/logs/extract_$*.log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/logs/extract_$*.log; exit 1; }
+
+# the views' constraints leave out the driving cells, which the timing model would count into every arc
+$(VIEWS_DIR)/model_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# $(call view_rule,MODE,CORNER)
+define view_rule
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(FINAL_DB) $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/model_$(1).sdc flow/views.tcl
+	VIEW_DB=$(FINAL_DB) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/model_$(1).sdc \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef VIEW_LIB=$$@ FLOW_THREADS=$(LAYOUT_THREADS) \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/view_$(1)_$(2).log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/logs/view_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/model_func.sdc flow/views.tcl
+	VIEW_DB=$(FINAL_DB) VIEW_MODE=func VIEW_CORNER=slow VIEW_SDC=$(VIEWS_DIR)/model_func.sdc \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef VIEW_LIB=$(VIEWS_DIR)/logs/abstract.lib VIEW_LEF=$@ \
+	  FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
