@@ -74,9 +74,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	  END { printf "cells %d\nlogic_cells %d\n", total, logic }' $(SYNTH_DIR)/cells.txt > $(SYNTH_DIR)/counts.txt
 	@echo "synthesis: $$(paste -sd' ' $(SYNTH_DIR)/counts.txt), $$(cat $(SYNTH_DIR)/time.txt)"
 
-# layout, clock trees and simulation checks
+# layout, clock trees, routing, hand-off views and simulation checks
 include flow/flow.mk
 include flow/cts.mk
+include flow/route.mk
 include tools/sim.mk
 
 # equivalence of the placed and stitched netlist with the RTL
@@ -95,7 +96,7 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # whole sign-off: the command on the routed design, then the project's own checks
-SIGNOFF_STEPS := signoff-run scan-flush reset-known floorplan-check clock-report-final
+SIGNOFF_STEPS := signoff-run scan-flush reset-known floorplan-check clock-report-final gds-check
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(BUILD)/signoff_summary.txt)
