@@ -1,4 +1,7 @@
 TOP := garonne_sic
+
+# The first synthesis gave 48,725 cells with two MAC lanes and 52,494 with three. Both lie above the
+# planned 32,000 instances before clock, scan-enable, port and SRAM hold buffers, so two is nearer.
 MAC_LANES := 2
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
