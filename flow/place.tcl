@@ -150,6 +150,10 @@ global_route -allow_congestion -congestion_report_file $stage_dir/place_congesti
 set edges 0
 set overflow 0
 set worst 0.0
+# the router writes no report when no edge is congested
+if {![file exists $stage_dir/place_congestion.rpt]} {
+  close [open $stage_dir/place_congestion.rpt w]
+}
 set report [open $stage_dir/place_congestion.rpt]
 while {[gets $report line] >= 0} {
   if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {

@@ -2,8 +2,10 @@ set design garonne_sic
 
 # kit
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# technology and cell abstracts of the kit's flow platform, whose via rule names the sign-off reads
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
+set cell_lef $platform_lef/sg13g2_stdcell.lef
 set cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_dir $kit_ref/sg13g2_sram
