@@ -22,7 +22,7 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all ci rtl-lint vectors vectors-check bench synth eqcheck early signoff signoff-run clean FORCE
+.PHONY: all ci rtl-lint vectors vectors-check model-check bench synth eqcheck early signoff signoff-run clean FORCE
 
 all: synth
 
@@ -55,9 +55,14 @@ vectors:
 vectors-check:
 	python3 tests/cases/make_vectors.py --check
 
-# testbench
+# reference models against the specification's own cases
+model-check:
+	python3 tests/model_check.py
+	python3 tests/model_equalizer_check.py
+
+# testbench, its coverage and its mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -124,7 +129,8 @@ exit $$status
 endef
 
 # continuous integration
-CI_STEPS := vectors-check rtl-lint bench synth place floorplan-check floorplan-check-case eqcheck early
+CI_STEPS := vectors-check model-check rtl-lint bench synth reset-known reset-known-case place floorplan-check \
+  floorplan-check-case scan-flush scan-flush-case eqcheck early
 
 ci:
 	$(call run_steps,$(CI_STEPS),$(BUILD)/ci_summary.txt)
