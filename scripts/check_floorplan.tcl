@@ -136,6 +136,8 @@ if {[catch {
     fail "settings keep-out" "macro halo $keep_out um, at least $minimum_keep_out"
   }
   set macro_paths [$settings eval {set macro_paths}]
+  set tech_lef [$settings eval {set tech_lef}]
+  set cell_lef [$settings eval {set cell_lef}]
   set value [$settings eval {set scan_chains}]
   if {[llength $value] != 24} {
     fail "settings chains" "[expr {[llength $value] / 3}] chains set, target 8"
@@ -143,8 +145,8 @@ if {[catch {
   interp delete $settings
 
   # placed design
-  read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $tech_lef
+  read_lef $cell_lef
   foreach lef [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*_bm_bist.lef] {
     read_lef $lef
   }
