@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 set ::scan_enable_free 1
 load_design cts
 set_false_path -from [get_ports scan_en]
+set block [ord::get_db_block]
 
 # the trunks keep the layers that the tree stage gave them
 set_routing_layers -signal $signal_layers -clock Metal5-TopMetal1
@@ -85,24 +86,27 @@ set antenna_margin 30
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 record global_antenna_nets [check_antennas -report_file $stage_dir/antenna_global.rpt]
 
-# repair only where the global routes miss timing; the edits are rerouted incrementally
+# design rules with a margin, since extracted wires come out heavier than the global-route estimate;
+# timing only where the estimate falls short of a margin that covers the same gap, about 0.5 ns
+# of setup on the long wires between the strips
 estimate_parasitics -global_routing
+set setup_margin 0.3
+set hold_margin 0.05
 set setup_slack [sta::worst_slack -max -scene slow]
 set hold_slack [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
-set hold_margin 0.05
-set repaired [expr {$setup_slack < 0.0 || $hold_slack < 0.0}]
+set repaired [expr {$setup_slack < $setup_margin || $hold_slack < 0.0}]
+step "repair"
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 if {$repaired} {
-  step "timing repair"
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  file delete -force $congestion_file
-  global_route -end_incremental -congestion_report_file $congestion_file
-  estimate_parasitics -global_routing
-  record_timing repaired
 }
+detailed_placement
+file delete -force $congestion_file
+global_route -end_incremental -congestion_report_file $congestion_file
+estimate_parasitics -global_routing
+record_timing repaired
 record timing_repair $repaired
 lassign [route_overflow $congestion_file] overflow edges
 record route_overflow_tracks $overflow
@@ -146,12 +150,71 @@ record router_violations [router_violations $drc_file]
 record antenna_nets $antennas
 record detailed_route_seconds [seconds_since $start]
 
-# timing on extracted wires of the nominal rules, an estimate ahead of sign-off's own extraction
+# the constraints place port delays at the mean clock arrival, so they are read again on the
+# extracted wires, and the wires once more after the constraints' loads
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $::stage_dir/$::design.spef
+  read_spef $::stage_dir/$::design.spef
+  read_sdc $::env(FLOW_SDC)
+  set_false_path -from [get_ports scan_en]
+  read_spef $::stage_dir/$::design.spef
+}
+
+# master and place of every cell, to find what a repair changed
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# design rules and hold on the extracted wires; the global-route estimate misses the coupling of the
+# long parallel recording-bus wires, whose drivers then fall short of their load limit. Changed and
+# moved cells lose the wires of their nets, which are routed again
 step extraction
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $stage_dir/$design.spef
-read_spef $stage_dir/$design.spef
+extract
+set before [cell_places]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set after [cell_places]
+set touched {}
+dict for {name place} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+record design_rule_round_nets [dict size $touched]
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+if {[dict size $touched] > 0} {
+  step "design rule round"
+  detailed_route -output_drc $drc_file -verbose 1
+  record router_violations [router_violations $drc_file]
+  record antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+  extract
+}
+
+# timing on extracted wires of the nominal rules, an estimate ahead of sign-off's own extraction
 record_timing routed
+record slew_violations [sta::max_slew_violation_count]
+record capacitance_violations [sta::max_capacitance_violation_count]
+record fanout_violations [sta::max_fanout_violation_count]
 report_paths routed
 
 save_stage
