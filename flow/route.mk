@@ -13,13 +13,13 @@ VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-KIT_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
-KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-  $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(master).gds)
+# the abstracts and memories that the flow's settings name, and the kit's cell and memory layouts
+FLOW_SETTING = $(shell echo 'source flow/settings.tcl; puts $(1)' | tclsh 2>/dev/null)
+SRAM_MASTERS := $(call FLOW_SETTING,$$sram_masters)
+KIT_LEFS := $(call FLOW_SETTING,"$$tech_lef $$cell_lef [lmap m $$sram_masters {string cat $$sram_dir/lef/$$m.lef}]")
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(call FLOW_SETTING,[lmap m $$sram_masters {string cat $$sram_dir/gds/$$m.gds}])
 LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-SRAM_MASTERS := $(shell echo 'source flow/settings.tcl; puts $$sram_masters' | tclsh 2>/dev/null)
 
 ifeq ($(SRAM_MASTERS),)
 $(error flow/settings.tcl gives no memory masters)
@@ -43,7 +43,7 @@ congestion-map: $(CONGESTION_PICTURE)
 
 $(CONGESTION_PICTURE): $(BUILD)/route/$(TOP).guide scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(BUILD)/route/$(TOP)_global.def $< \
-	  "$$(echo 'source flow/settings.tcl; puts $$route_adjustment' | tclsh)" $@ $(CONGESTION_REPORT) $(KIT_LEFS)
+	  "$(call FLOW_SETTING,$$route_adjustment)" $@ $(CONGESTION_REPORT) $(KIT_LEFS)
 
 # the finished database, DEF and netlists
 final: $(FINAL_DEF)
