@@ -56,6 +56,15 @@ proc route_overflow {file} {
   return [list $overflow $edges]
 }
 
+# a route that finds no congestion writes the markers of the last one into its report, so they go first
+proc clear_congestion {file} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $file
+}
+
 # violations left in a detailed route report
 proc router_violations {file} {
   if {![file exists $file]} {
@@ -74,7 +83,7 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion_file $stage_dir/congestion.rpt
-file delete -force $congestion_file
+clear_congestion $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file -verbose
 estimate_parasitics -global_routing
 record_timing global_route
@@ -103,7 +112,7 @@ if {$repaired} {
   repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
-file delete -force $congestion_file
+clear_congestion $congestion_file
 global_route -end_incremental -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
 record_timing repaired
@@ -111,6 +120,23 @@ record timing_repair $repaired
 lassign [route_overflow $congestion_file] overflow edges
 record route_overflow_tracks $overflow
 record congested_gcell_edges $edges
+
+# the adjustments hold tracks back to speed up detailed routing; where that leaves overflow, which it
+# does by a track or two at the memories' pin rows, the nets are routed again on the full tracks,
+# and that route is the one judged and followed
+if {$overflow > 0} {
+  step "global route on full tracks"
+  foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer 0
+  }
+  clear_congestion $congestion_file
+  global_route -allow_congestion -congestion_report_file $congestion_file
+  lassign [route_overflow $congestion_file] overflow edges
+  record full_track_overflow_tracks $overflow
+  record full_track_congested_gcell_edges $edges
+  estimate_parasitics -global_routing
+  record_timing full_tracks
+}
 record global_route_seconds [seconds_since $start]
 report_paths global
 write_guides $stage_dir/$design.guide
