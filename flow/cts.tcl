@@ -292,14 +292,15 @@ move_loads $ungated_pins $ungated_net
 puts [format "clk_dsp trunk: %d buffers over %.0f um, %d ungated sinks" \
   [llength $trunk_cells] [path_length $dsp_path] [llength $ungated_pins]]
 
-# clk_rec: west pin to the centre of the update channel, then two mirrored branches
+# clk_rec: west pin to the centre of the update channel, then two mirrored branches to the sinks of each half
 set rec_net [port_net clk_rec]
 set forward [find_one u_rec_clk_out is_buffer]
 set rec_loads [clock_loads $rec_net [list [$forward getName]]]
 set west_pins {}
 set east_pins {}
 foreach iterm $rec_loads {
-  if {[string match *u_rec_pipe*west* [[$iterm getInst] getName]]} {
+  lassign [[$iterm getInst] getLocation] x y
+  if {[um $x] < $centre} {
     lappend west_pins $iterm
   } else {
     lappend east_pins $iterm
@@ -340,7 +341,7 @@ move_loads $west_pins $west_net
 set forward_pin [$forward findITerm A]
 move_loads [lsearch -all -inline -not $east_pins $forward_pin] $east_net
 
-# the forwarded clock passes two cells of its own on the way to its port, so it taps the branch one buffer early
+# the forwarded clock passes two cells of its own on the way to its port, so it may tap the branch one buffer early
 set east_last [$block findInst clk_rec_east_[expr {[llength $east_points] - 1}]]
 move_loads [list $forward_pin] [[$east_last findITerm A] getNet]
 lassign [port_location rec_clk_out] out_x out_y
@@ -459,32 +460,59 @@ detailed_placement
 set_propagated_clock [all_clocks]
 timing_update
 
-# the trees under the gates and the ungated root start at one point; each is delayed at its root
-# to the latest, because the tree builder balances no listed net against another
-set roots [list $ungated_root {*}$gates]
-set latest 0.0
-foreach root $roots {
-  set sinks($root) [tree_sinks [output_net $root]]
-  set mean($root) [mean_arrival $sinks($root)]
-  set latest [expr {max($latest, $mean($root))}]
-}
+# trees that start at one point are delayed at their roots to the latest of them, because the
+# tree builder balances no listed net against another
 set balance_buffer sg13g2_buf_4
 set balance_cells {}
-foreach root $roots {
-  set step 0.1
-  set count 0
-  while {$latest - $mean($root) > 0.6 * $step && $count < 12} {
-    set before $mean($root)
-    set inst [buffer_after [output_net $root] $balance_buffer [$root getName]_delay_$count]
-    lappend balance_cells $inst
-    timing_update
+proc balance {roots} {
+  global balance_buffer balance_cells sinks
+  set latest 0.0
+  foreach root $roots {
+    set sinks($root) [tree_sinks [output_net $root]]
     set mean($root) [mean_arrival $sinks($root)]
-    set step [expr {$mean($root) - $before}]
-    incr count
+    set latest [expr {max($latest, $mean($root))}]
   }
-  puts [format "balance %s: %d buffers, mean arrival %.3f ns against %.3f" \
-    [$root getName] $count $mean($root) $latest]
+  foreach root $roots {
+    set step 0.1
+    set count 0
+    while {$latest - $mean($root) > 0.6 * $step && $count < 12} {
+      set before $mean($root)
+      lappend balance_cells [buffer_after [output_net $root] $balance_buffer [$root getName]_delay_$count]
+      timing_update
+      set mean($root) [mean_arrival $sinks($root)]
+      set step [expr {$mean($root) - $before}]
+      incr count
+    }
+    puts [format "balance %s: %d buffers, mean arrival %.3f ns against %.3f" \
+      [$root getName] $count $mean($root) $latest]
+  }
 }
+balance [list $ungated_root {*}$gates]
+set west_root [net_driver $west_net]
+set east_root [net_driver $east_net]
+balance [list [$west_root getInst] [$east_root getInst]]
+
+# the forwarded clock taps the branch where its port arrival comes nearest the east stage
+proc forward_offset {} {
+  global east_root sinks
+  set driver [net_driver [port_net rec_clk_out]]
+  return [expr {[late_arrival $driver] - [mean_arrival $sinks([$east_root getInst])]}]
+}
+set early_offset [forward_offset]
+set early_net [$forward_pin getNet]
+set end_net $east_net
+while {[llength [net_loads $end_net]] == 1 && [[lindex [net_loads $end_net] 0] getInst] in $balance_cells} {
+  set end_net [output_net [[lindex [net_loads $end_net] 0] getInst]]
+}
+move_loads [list $forward_pin] $end_net
+timing_update
+set end_offset [forward_offset]
+if {abs($early_offset) < abs($end_offset)} {
+  move_loads [list $forward_pin] $early_net
+  timing_update
+}
+puts [format "rec_clk_out: %.3f ns from the east stage one buffer up the branch, %.3f at its end" \
+  $early_offset $end_offset]
 
 # a memory clock pin must not come before its region's earliest register at either corner
 foreach root $gates {

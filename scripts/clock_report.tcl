@@ -180,7 +180,12 @@ proc measure {mode corner def figures} {
       if {$port eq "clk_dsp"} {
         set group [region_of $gate]
       } elseif {$port eq "clk_rec"} {
-        set group [expr {$kind eq "port" ? "forwarded" : ([string match *u_rec_pipe*west* $name] ? "west" : "east")}]
+        set group forwarded
+        if {$kind ne "port"} {
+          set box [[$block findInst [file dirname $name]] getBBox]
+          set die [$block getDieArea]
+          set group [expr {[$box xMin] + [$box xMax] < [$die xMin] + [$die xMax] ? "west" : "east"}]
+        }
       } else {
         set group all
       }
@@ -339,7 +344,7 @@ foreach mode $modes {
       line "clk_dsp: %d registers, %d behind a regional gate (%.1f %%), %d macro clock pins; trunk of %d cells" \
         $total $gated [expr {100 * $share}] \
         [llength [lsearch -all -index 2 [lsearch -all -inline -index 0 $sinks clk_dsp] macro]] $trunk_count
-      line "clk_rec: %d west and %d east registers, %s" \
+      line "clk_rec: %d registers in the west half and %d in the east, %s" \
         [llength $registers(clk_rec,west)] [llength $registers(clk_rec,east)] \
         [expr {[info exists late(clk_rec,forwarded)] ? "rec_clk_out forwarded" : "no forwarded clock"}]
       check [expr {$share >= $gated_share_limit}] \
