@@ -7,6 +7,10 @@ EQUIVALENCE_TOOL := eqcheck
 # pinned thread counts, so that runs repeat
 LAYOUT_THREADS := 8
 
+# the place-and-route tool's tree builder spends skew on timing unless it is bounded; 0 asks for its
+# tightest tree under each regional gate, which keeps clk_dsp skew near 0.1 ns
+CTS_TOOL_ARGS := -max_skew 0
+
 # commands for the Makefile and flow/flow.mk
 # SYNTHESIZE OUT_DIR MAC_LANES SDC FILE_LIST writes OUT_DIR/garonne_sic.v and OUT_DIR/stages
 SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
