@@ -38,12 +38,13 @@ $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD)/route/inputs.sha
 	$(call layout_stage,route)
 	@echo "route: $$(paste -sd' ' $(BUILD)/route/route_summary.txt)"
 
-# the congestion map is drawn from the global routes, also when they overflow
+# the congestion map is drawn from the saved global routes, also when they overflow, against the
+# tracks that their route had
 congestion-map: $(CONGESTION_PICTURE)
 
 $(CONGESTION_PICTURE): $(BUILD)/route/$(TOP).guide scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(BUILD)/route/$(TOP)_global.def $< \
-	  "$(call FLOW_SETTING,$$route_adjustment)" $@ $(CONGESTION_REPORT) $(KIT_LEFS)
+	  "$$(cat $(BUILD)/route/$(TOP)_guide_adjustment.txt)" $@ $(CONGESTION_REPORT) $(KIT_LEFS)
 
 # the finished database, DEF and netlists
 final: $(FINAL_DEF)

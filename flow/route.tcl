@@ -82,6 +82,7 @@ set start [clock milliseconds]
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set guide_adjustment $route_adjustment
 set congestion_file $stage_dir/congestion.rpt
 clear_congestion $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file -verbose
@@ -126,8 +127,10 @@ record congested_gcell_edges $edges
 # and that route is the one judged and followed
 if {$overflow > 0} {
   step "global route on full tracks"
+  set guide_adjustment {}
   foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer 0
+    lappend guide_adjustment $layer 0
   }
   clear_congestion $congestion_file
   global_route -allow_congestion -congestion_report_file $congestion_file
@@ -140,6 +143,9 @@ if {$overflow > 0} {
 record global_route_seconds [seconds_since $start]
 report_paths global
 write_guides $stage_dir/$design.guide
+set adjustment_file [open $stage_dir/${design}_guide_adjustment.txt w]
+puts $adjustment_file $guide_adjustment
+close $adjustment_file
 write_def $stage_dir/${design}_global.def
 
 # detailed routing starts only from a global route without overflow
