@@ -1,0 +1,113 @@
+Floorplan
+=========
+
+Outline
+-------
+
+The specification asks for a rectangle of 1.6:1, long side east-west, at
+52% utilization. Utilization counts standard cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - macro area
+     - 1,346,757 um2
+     - the ten macros' abstracts
+   * - routed cell area
+     - 870,000 um2
+     - 827,000 um2 measured at placement, with scan and repair buffers,
+       plus about 43,000 um2 of clock buffers and SRAM hold delay cells
+   * - core area
+     - (870,000 + 1,346,757) / 0.52 = 4.263 mm2
+     -
+   * - core
+     - 2,611.7 x 1,633.0 um
+     - width sqrt(4.263 mm2 x 1.6) on the 0.48 um site grid, height width /
+       1.6 on the 3.78 um row grid
+   * - die
+     - core plus a margin of about 10 um on each side
+     -
+
+The plan first sized the core from an estimate of 0.63 mm2 of routed cells
+(2,466 x 1,541 um). The first synthesis gave 48,725 cells and the first
+placement 0.827 mm2, which put utilization at 57%, so the core was sized
+again from that measurement. The outline is fixed at RTL freeze from the
+routed cell area of the final run (see the README).
+
+Strips and bands
+----------------
+
+Every SRAM has its pins on one long edge. The macros form horizontal strips
+with their pins facing the logic that they serve, and logic bands lie between
+the strips in the order of the data flow, north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip or band
+     - height (um)
+     - contents
+   * - north strip
+     - 268.8
+     - u_tap0 at the west end and u_tap1 at the east end (191.3 um tall,
+       pins south); the fe_fifo pocket, 150 um tall, at the top centre under
+       the fe_ pins; u_ref centred below the pocket, pins south
+   * - filter band
+     - 300 plus a third of the spare height
+     - MAC lanes, sample staging, tap and reference read registers
+   * - upper residual strip
+     - 219.8
+     - u_res0, u_res1, u_res2, pins south
+   * - update channel
+     - 180 plus a third of the spare height
+     - update lanes, DCD control, sequencer, the regional gates and their
+       enable registers at the centre, the clk_rec branch point
+   * - lower residual strip
+     - 219.8
+     - u_res3, u_res4, u_res5 flipped, pins north
+   * - equalizer band
+     - 300 plus a third of the spare height
+     - resampler, equalizer, u_eqs (pins north, under u_res3), register port,
+       symbol FIFO, south pins
+
+The strips and the nominal bands take 1,488 um; the rest of the core height
+is shared equally between the three bands. The residual strips hold 2,056 um
+of macros. A column of 90 um at each edge holds a recording-bus stage, and
+the two gaps between the macros carry the vertical data. Soft blockages keep
+logic out of the gaps and out of the narrow channels beside u_ref, where
+placed logic overflowed the global route.
+
+Rows are cut 10 um round every macro. Fences hold the fe_fifo pocket, the
+two recording-bus columns, and a 40 x 40 um square at the gate cluster with
+the three regional gates and their enable registers. The whole sequencer
+was fenced there at first, which overflowed the global route in the gaps by
+12,000 tracks; only the enable registers need to sit beside the gates.
+
+Layers
+------
+
+Signals use Metal2 to TopMetal1. The clk_dsp trunk and the gate stems run on
+Metal5 and TopMetal1, the recording bus east-west on Metal5 over the lower
+residual strip between the macro straps, and the residual read and write
+traffic on Metal2 to Metal4 in the update channel. No signal or supply uses
+TopMetal2.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+   * - Metal1
+     - rails along the rows, 0.44 um
+   * - Metal5
+     - straps of 2 um every 20 um over every macro found by query, across
+       the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!)
+   * - TopMetal1
+     - straps of 4 um, a VDD and VSS pair every 60.48 um over the whole
+       block; they are the block's supply pins
