@@ -137,7 +137,7 @@ proc cell_before_pin {iterm master name signal_type} {
   global block db macro_halo row_height
   set net [$iterm getNet]
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_net]
   $out setSigType $signal_type
   $iterm disconnect
   $iterm connect $out
@@ -214,7 +214,7 @@ proc buffer_chain {net name points master} {
   set index 0
   foreach point $points {
     set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$index]
-    set out [odb::dbNet_create $block ${name}_$index]
+    set out [odb::dbNet_create $block ${name}_${index}_net]
     $out setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $out
@@ -439,7 +439,7 @@ proc buffer_after {net master name} {
   global block db
   set driver [net_driver $net]
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_net]
   $out setSigType CLOCK
   foreach iterm [net_loads $net] {
     $iterm disconnect
@@ -588,7 +588,8 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   foreach iterm $short {
-    set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_hold_$round
+    # a bus bit's brackets would make the new names escaped identifiers in the netlist
+    set name [string map {[ _ ] _} [[$iterm getInst] getName]_[[$iterm getMTerm] getName]]_hold_$round
     lappend delay_cells [cell_before_pin $iterm $delay_cell $name SIGNAL]
   }
   join_regions
