@@ -363,7 +363,8 @@ detailed_placement
 foreach inst [concat $trunk_cells [list $forward] $gates] {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap net $trunk_nets { $net getName }]
+# trunk buffers stay as placed; their nets stay free, since the branch ends are roots of trees
+set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 
 # trees under the gates, the ungated root, both clk_rec branches and the small clocks
 set tree_nets [list [$ungated_net getName] [$west_net getName] [$east_net getName] \
