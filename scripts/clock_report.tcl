@@ -81,6 +81,8 @@ proc trace_clock {port} {
         lappend sinks [list $name $inverted $gate]
       } elseif {[[$inst getMaster] isBlock] && [regexp {^[AB]_CLK$} $pin]} {
         lappend sinks [list $name $inverted $gate]
+      } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        # an antenna diode only loads the net
       } else {
         fail "clock $port reaches $name, which is no clock pin"
       }
