@@ -109,8 +109,11 @@ SIGNOFF_STEPS := signoff-run scan-flush reset-known floorplan-check clock-report
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(BUILD)/signoff_summary.txt)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # $(call run_steps,TARGETS,SUMMARY)
 # runs each target, goes on after a failure, prints a pass/fail summary and fails if any step failed
