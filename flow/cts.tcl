@@ -456,6 +456,31 @@ proc timing_update {} {
   estimate_parasitics -placement
 }
 
+# the tree builder keeps its buffers out of the fences, so a buffer whose loads all lie in one
+# fence would drive them from outside it, over u_ref into the fifo pocket; it moves to its loads
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+    continue
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set regions {}
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads [net_loads $net]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend regions [region_at $x $y]
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {[llength $loads] > 0 && [llength [lsort -unique $regions]] == 1 && [lindex $regions 0] ne "NULL"} {
+    put_cell $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  }
+}
 join_regions
 detailed_placement
 set_propagated_clock [all_clocks]
