@@ -8,8 +8,9 @@ EQUIVALENCE_TOOL := eqcheck
 LAYOUT_THREADS := 8
 
 # the place-and-route tool's tree builder spends skew on timing unless it is bounded; 0 asks for its
-# tightest tree under each regional gate, which keeps clk_dsp skew near 0.1 ns
-CTS_TOOL_ARGS := -max_skew 0
+# tightest tree under each regional gate, which keeps clk_dsp skew near 0.1 ns. It builds at the slow
+# corner, where 0.18 ns at a register's clock pin stays under the sign-off's 150 ps at typical
+CTS_TOOL_ARGS := -max_skew 0 -max_sink_slew 0.18
 
 # commands for the Makefile and flow/flow.mk
 # SYNTHESIZE OUT_DIR MAC_LANES SDC FILE_LIST writes OUT_DIR/garonne_sic.v and OUT_DIR/stages
