@@ -52,8 +52,8 @@ set macro_paths {
 }
 set utilization 0.52
 set aspect 1.6
-# routed cell area in um2: 827,000 placed with scan and repair buffers, plus clock and hold buffers
-set cell_area 870000
+# routed cell area in um2, as measured by the sign-off on the routed layout at RTL freeze
+set cell_area 848630
 set core_margin 10.0
 set macro_halo 10.0
 set fifo_pocket_height 150.0
