@@ -6,6 +6,8 @@ Outline
 
 The specification asks for a rectangle of 1.6:1, long side east-west, at
 52% utilization. Utilization counts standard cells and macros over the core.
+The outline was fixed at RTL freeze from the cell area that the sign-off
+measured on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -17,25 +19,31 @@ The specification asks for a rectangle of 1.6:1, long side east-west, at
      - 1,346,757 um2
      - the ten macros' abstracts
    * - routed cell area
-     - 870,000 um2
-     - 827,000 um2 measured at placement, with scan and repair buffers,
-       plus about 43,000 um2 of clock buffers and SRAM hold delay cells
+     - 848,630 um2
+     - the sign-off's cell_area_um2 on the first routed layout, with scan,
+       clock, hold and repair cells, without fill
    * - core area
-     - (870,000 + 1,346,757) / 0.52 = 4.263 mm2
+     - (848,630 + 1,346,757) / 0.52 = 4,221,898 um2
+     -
+   * - core width
+     - sqrt(4,221,898 x 1.6) = 2,599.0, on the 0.48 um site grid 2,599.20 um
+     -
+   * - core height
+     - 2,599.20 / 1.6 = 1,624.5, on the 3.78 um row grid 1,625.40 um
      -
    * - core
-     - 2,611.7 x 1,633.0 um
-     - width sqrt(4.263 mm2 x 1.6) on the 0.48 um site grid, height width /
-       1.6 on the 3.78 um row grid
+     - 2,599.20 x 1,625.40 um = 4,224,740 um2, utilization 51.97%
+     -
    * - die
-     - core plus a margin of about 10 um on each side
+     - the core with margins of 10.08 um (east and west) and 11.34 um
+       (north and south): 2,619.36 x 1,648.08 um = 4,316,915 um2
      -
 
 The plan first sized the core from an estimate of 0.63 mm2 of routed cells
 (2,466 x 1,541 um). The first synthesis gave 48,725 cells and the first
-placement 0.827 mm2, which put utilization at 57%, so the core was sized
-again from that measurement. The outline is fixed at RTL freeze from the
-routed cell area of the final run (see the README).
+placement 0.827 mm2, which put utilization at 57%. The core was then sized
+from the placed area plus an allowance (870,000 um2), and finally from the
+routed measurement above.
 
 Strips and bands
 ----------------
