@@ -123,3 +123,11 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the README's picture of the final layout
+LAYOUT_PICTURE := runs/layout.png
+
+.PHONY: layout-picture
+layout-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(LAYOUT_PICTURE) PICTURE_WIDTH=480 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
