@@ -36,8 +36,13 @@ endef
 clock-report: $(CTS_DEF)
 	$(call clock_report,$(CTS_DEF),placement,$(CLOCK_REPORT))
 
+# on the routed layout the report reads the sign-off's own extraction, which make signoff runs first;
+# the flow's extraction has no via resistance and read 0.7 ns less insertion at the slow corner
+SIGNOFF_PARASITICS := build/signoff/$(TOP)/parasitics
+clock-report-final: export CLOCK_REPORT_SPEF_SLOW := $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+clock-report-final: export CLOCK_REPORT_SPEF_FAST := $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 clock-report-final: $(FINAL_DEF)
-	$(call clock_report,$(FINAL_DEF),extract,$(FINAL_CLOCK_REPORT))
+	$(call clock_report,$(FINAL_DEF),spef,$(FINAL_CLOCK_REPORT))
 
 # the report must fail on a tree whose filter gate was moved away from the trunk's end
 clock-report-case: $(CTS_DEF)
