@@ -1,0 +1,71 @@
+Runs
+====
+
+Slack is in ns, in func: setup at the slow corner, hold at the fast corner.
+Overflow is global-route overflow in tracks with the flow's layer
+adjustments, and on the full tracks where the run judged both. Area is the
+cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (mm2)
+     - record
+   * - synth-1
+     - e3135db
+     - synthesis
+     - +0.08 (estimate)
+     - 0
+     -
+     -
+     -
+     - 0.691
+     - synth-1.rst
+   * - place-1
+     - 5d721ab
+     - placement
+     - +0.065
+     - 0
+     -
+     - 22
+     -
+     - 0.827
+     - place-1.rst
+   * - ci-1
+     - e6e9328
+     - placement
+     - +0.234
+     - 0
+     -
+     - 6
+     -
+     - 0.804
+     - place-1.rst
+   * - signoff-1
+     - 170a2ad
+     - sign-off, FAIL
+     - +0.318
+     - 0
+     - +0.053
+     - 16 / 0
+     - 0
+     - 0.849
+     - signoff-1.rst
+   * - signoff-2
+     - da1bcdc
+     - sign-off, PASS; clock report FAIL
+     - +0.562
+     - 0
+     - +0.066
+     - 7 / 0
+     - 0
+     - 0.849
+     - signoff-2.rst
