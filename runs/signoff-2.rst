@@ -47,5 +47,5 @@ the slowest region, and to a trunk that the router laid on Metal4 and Metal5
 
 Next: hold the trunk nets to TopMetal1 with a per-net layer rule, build
 shallower regional trees (larger leaf drivers, fewer balancing buffers), and
-delay u_tap0's clock pin by one buffer; then a whole run again. Not run: the
-hand-off views (``make views``) on this layout.
+delay u_tap0's clock pin by one buffer; then a whole run again. The hand-off
+views were written on this layout by ``make views`` afterwards.
