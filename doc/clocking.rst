@@ -95,6 +95,11 @@ sink, SRAM clock pins included.
    * - total
      - about 2.5 ns
 
+On the layout of the last sign-off run the trunk lies on Metal4 and Metal5
+and reaches the gates' clock pins at 0.52 ns at the slow corner, and the
+regional trees take about 2.2 ns more, so the insertion is 3.04 ns at the
+latest SRAM clock pin (README, Open items).
+
 The tree under each gate balances the region's SRAM clock pins with its
 registers. Skew is held to 0.6 ns over all clk_dsp sinks, and the three gates'
 clock pins to within 150 ps of each other. At least 80% of the clk_dsp

@@ -97,10 +97,12 @@ was fenced there at first, which overflowed the global route in the gaps by
 Layers
 ------
 
-Signals use Metal2 to TopMetal1. The clk_dsp trunk and the gate stems run on
-Metal5 and TopMetal1, the recording bus east-west on Metal5 over the lower
-residual strip between the macro straps, and the residual read and write
-traffic on Metal2 to Metal4 in the update channel. No signal or supply uses
+Signals use Metal2 to TopMetal1. The recording bus runs east-west on Metal5
+over the lower residual strip between the macro straps, where it takes 96%
+of the Metal5 use, and the residual read and write traffic stays on Metal2 to
+Metal4 in the update channel. The clk_dsp trunk is planned on TopMetal1; the
+clock nets are limited to Metal5 and TopMetal1 above their first level, but
+the router laid the trunk on Metal4 and Metal5. No signal or supply uses
 TopMetal2.
 
 Power grid
