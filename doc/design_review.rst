@@ -59,8 +59,9 @@ that covers it. Cases DR-11 to DR-14 come from the second review.
        every release.
      - The stages have no reset. The output is forced to 0 by the
        synchronized reset at the east stage.
-     - Bench recording-bus run with a counting pattern, release at several
-       phases, RTL and netlist.
+     - Every bench run checks rec_out cycle by cycle; the resets run releases
+       rst_rec_n at five phases. RTL, and both netlists in the sign-off's
+       gate-level runs.
    * - DR-6
      - medium
      - A clk_dsp counter read directly from clk_reg can return a torn value
@@ -72,28 +73,31 @@ that covers it. Cases DR-11 to DR-14 come from the second review.
      - high
      - fe_fifo in a 72.6 um pocket above u_ref is over 100% dense.
      - The pocket is about 150 um tall and u_ref moves down.
-     - Floorplan and global placement: density of the pocket region and
-       global-route overflow.
+     - Floorplan and global placement: the pocket holds fe_fifo at 46%
+       density, and global routing leaves no overflow on the full tracks
+       (run signoff-2).
    * - DR-8
      - medium
      - SRAM input hold is about 1.0 ns at the slow corner and 0.4 ns at the
        fast corner, so register-to-SRAM hold fails at both.
      - SRAM clock pins are balanced with their region's registers, and each
        data, mask and address input gets a delay cell, counted in the area.
-     - Hold after the clock tree at both corners on every SRAM input, then the
-       sign-off hold items.
+     - Hold after the clock tree at both corners on every SRAM input (0.1 ns
+       margin, about 700 delay cells), then the sign-off hold items.
    * - DR-9
      - medium
      - Sized from synthesized cells, utilization reaches about 53% once clock,
        scan-enable, port and hold buffers are added.
      - The outline is sized from the routed cell area and fixed at RTL freeze.
-     - Utilization script on the routed database.
+     - The floorplan check on the placed design, and the sign-off's
+       utilisation figure on the routed one (51.97%, run signoff-2).
    * - DR-10
      - medium
      - u_eqs lies outside the macro strips, so straps placed only over the
        strips leave its supply pins floating.
      - Metal5 straps over every macro found by query.
-     - check_power_grid on VDD and VSS; sign-off macros, grid and ir checks.
+     - check_power_grid on VDD and VSS in the flow; the sign-off's macros,
+       grid and ir checks.
    * - DR-11
      - high
      - With x[n] = j^n, lag 1 = j. Raising tap 0 by a changes e* x[n-1] by
