@@ -22,7 +22,7 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all ci rtl-lint vectors vectors-check model-check bench synth eqcheck early signoff signoff-run clean FORCE
+.PHONY: all ci rtl-lint vectors vectors-check model-check bench synth equivalence early signoff signoff-run clean FORCE
 
 all: synth
 
@@ -89,14 +89,14 @@ include flow/route.mk
 include tools/sim.mk
 
 # equivalence of the placed and stitched netlist with the RTL
-eqcheck: $(BUILD)/eqcheck/passed
+equivalence: $(BUILD)/equivalence/passed
 
-$(BUILD)/eqcheck/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(PLACED_NETLIST) $(SYNTH_DIR)/inputs.sha tools/eqcheck.sh tools/tools.mk,$(EQUIVALENCE_VERSION))
+$(BUILD)/equivalence/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(PLACED_NETLIST) $(SYNTH_DIR)/inputs.sha $(PROVE_EQUAL) tools/tools.mk,$(EQUIVALENCE_VERSION))
 
-$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck/inputs.sha
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
 	@rm -f $@
-	$(PROVE_EQUAL) $(PLACED_NETLIST) $(SYNTH_STAGES) $(BUILD)/eqcheck $(MAC_LANES) $(SYNTH_DIR)/files.txt
+	$(PROVE_EQUAL) $(PLACED_NETLIST) $(SYNTH_STAGES) $(BUILD)/equivalence $(MAC_LANES) $(SYNTH_DIR)/files.txt
 	@touch $@
 
 # constraints and taps on the placed design
@@ -133,7 +133,7 @@ endef
 
 # continuous integration
 CI_STEPS := vectors-check model-check rtl-lint bench synth reset-known reset-known-case place floorplan-check \
-  floorplan-check-case scan-flush scan-flush-case eqcheck early
+  floorplan-check-case scan-flush scan-flush-case equivalence early
 
 ci:
 	$(call run_steps,$(CI_STEPS),$(BUILD)/ci_summary.txt)
