@@ -12,6 +12,9 @@ LAYOUT_THREADS := 8
 # corner, where 0.18 ns at a register's clock pin stays under the sign-off's 150 ps at typical
 CTS_TOOL_ARGS := -max_skew 0 -max_sink_slew 0.18
 
+# settings of the routing stage that only the place-and-route tool's own commands state
+export ROUTE_TOOL_HOOK := tools/route_hook.tcl
+
 # commands for the Makefile and flow/flow.mk
 # SYNTHESIZE OUT_DIR MAC_LANES SDC FILE_LIST writes OUT_DIR/garonne_sic.v and OUT_DIR/stages
 SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
