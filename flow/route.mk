@@ -32,7 +32,7 @@ endif
 route: $(ROUTE_DB)
 
 $(BUILD)/route/inputs.sha: $(CTS_DB) FORCE
-	$(call content_stamp,$(BUILD)/cts/inputs.sha $(FLOW_COMMON) flow/route.tcl,$(LAYOUT_VERSION))
+	$(call content_stamp,$(BUILD)/cts/inputs.sha $(FLOW_COMMON) flow/route.tcl $(ROUTE_TOOL_HOOK),$(LAYOUT_VERSION))
 
 $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD)/route/inputs.sha
 	$(call layout_stage,route)

@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 
 # the trunks keep the layers that the tree stage gave them
 set_routing_layers -signal $signal_layers -clock Metal5-TopMetal1
+if {[info exists ::env(ROUTE_TOOL_HOOK)] && $::env(ROUTE_TOOL_HOOK) ne ""} {
+  source $::env(ROUTE_TOOL_HOOK)
+}
 
 set summary_file $stage_dir/route_summary.txt
 file delete -force $summary_file
