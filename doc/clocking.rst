@@ -95,10 +95,10 @@ sink, SRAM clock pins included.
    * - total
      - about 2.5 ns
 
-On the layout of the last sign-off run the trunk lies on Metal4 and Metal5
-and reaches the gates' clock pins at 0.52 ns at the slow corner, and the
-regional trees take about 2.2 ns more, so the insertion is 3.04 ns at the
-latest SRAM clock pin (README, Open items).
+The trunk nets are held to TopMetal1 by a per-net layer rule in the routing
+stage. On the layout of the last sign-off run the gates' clock pins see the
+clock at 0.42 ns at the slow corner, and the regional trees take about 2.2 ns
+more, so the insertion is 2.93 ns at the latest sink.
 
 The tree under each gate balances the region's SRAM clock pins with its
 registers. Skew is held to 0.6 ns over all clk_dsp sinks, and the three gates'

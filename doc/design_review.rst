@@ -75,7 +75,7 @@ that covers it. Cases DR-11 to DR-14 come from the second review.
      - The pocket is about 150 um tall and u_ref moves down.
      - Floorplan and global placement: the pocket holds fe_fifo at 46%
        density, and global routing leaves no overflow on the full tracks
-       (run signoff-2).
+       (run signoff-3).
    * - DR-8
      - medium
      - SRAM input hold is about 1.0 ns at the slow corner and 0.4 ns at the
@@ -90,7 +90,7 @@ that covers it. Cases DR-11 to DR-14 come from the second review.
        scan-enable, port and hold buffers are added.
      - The outline is sized from the routed cell area and fixed at RTL freeze.
      - The floorplan check on the placed design, and the sign-off's
-       utilisation figure on the routed one (51.97%, run signoff-2).
+       utilisation figure on the routed one (51.97%, run signoff-3).
    * - DR-10
      - medium
      - u_eqs lies outside the macro strips, so straps placed only over the

@@ -100,10 +100,9 @@ Layers
 Signals use Metal2 to TopMetal1. The recording bus runs east-west on Metal5
 over the lower residual strip between the macro straps, where it takes 96%
 of the Metal5 use, and the residual read and write traffic stays on Metal2 to
-Metal4 in the update channel. The clk_dsp trunk is planned on TopMetal1; the
-clock nets are limited to Metal5 and TopMetal1 above their first level, but
-the router laid the trunk on Metal4 and Metal5. No signal or supply uses
-TopMetal2.
+Metal4 in the update channel. The clk_dsp trunk runs on TopMetal1 by a per-net
+layer rule; the other clock nets are limited to Metal5 and TopMetal1 above
+their first level. No signal or supply uses TopMetal2.
 
 Power grid
 ----------

@@ -69,3 +69,13 @@ cell area without fill.
      - 0
      - 0.849
      - signoff-2.rst
+   * - signoff-3
+     - bc012d7
+     - sign-off, PASS; clock report FAIL on one SRAM pin
+     - +0.561
+     - 0
+     - +0.062
+     - 3 / 0
+     - 0
+     - 0.849
+     - signoff-3.rst
