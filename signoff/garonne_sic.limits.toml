@@ -1,7 +1,7 @@
 # garonne_sic: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000               # ceiling: twice the planned 32,000 instances
+cells = 64000               # ceiling: twice the specification's estimate of 32,000 instances
 
 [limits]
 ir_drop_pct = 3             # static drop per rail
@@ -95,3 +95,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_update_cycles"
 max = 4500
+
+# outline fixed at RTL freeze: (routed cells 848,630 + macros 1,346,757 um2) / 0.52,
+# 1.6:1 core of 2,599.20 x 1,625.40 um, die 2,619.36 x 1,648.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 4317000
