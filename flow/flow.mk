@@ -5,11 +5,24 @@ PLACED_DB := $(BUILD)/place/$(TOP).odb
 SCAN_CHAINS := $(BUILD)/place/scan_chains.tsv
 PLACED_PICTURE := runs/placed.png
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/trace.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/trace.tcl flow/parasitics.tcl flow/rc.tcl
 FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_RESULTS=$(BUILD) \
   FLOW_THREADS=$(LAYOUT_THREADS)
 
-.PHONY: floorplan place picture floorplan-check floorplan-check-case
+.PHONY: floorplan place picture floorplan-check floorplan-check-case rc rc-check
+
+# wire and via estimates from the kit's technology LEF and extraction rules
+RC_SOURCES = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+rc:
+	python3 scripts/derive_rc.py $(RC_SOURCES) flow/rc.tcl
+
+# the committed table must be the one that the kit's files give
+rc-check:
+	@mkdir -p $(BUILD)
+	python3 scripts/derive_rc.py $(RC_SOURCES) $(BUILD)/rc.tcl
+	@cmp -s $(BUILD)/rc.tcl flow/rc.tcl || { echo "rc-check: flow/rc.tcl differs from the kit's files; run make rc"; exit 1; }
 
 # $(call layout_stage,STAGE)
 define layout_stage

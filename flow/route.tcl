@@ -188,12 +188,11 @@ record detailed_route_seconds [seconds_since $start]
 # the constraints place port delays at the mean clock arrival, so they are read again on the
 # extracted wires, and the wires once more after the constraints' loads
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $::stage_dir/$::design.spef
-  read_spef $::stage_dir/$::design.spef
+  set spefs [extract_corners $::stage_dir/$::design]
+  read_corner_spefs $spefs
   read_sdc $::env(FLOW_SDC)
   set_false_path -from [get_ports scan_en]
-  read_spef $::stage_dir/$::design.spef
+  read_corner_spefs $spefs
 }
 
 # master and place of every cell, to find what a repair changed
@@ -245,7 +244,7 @@ if {[dict size $touched] > 0} {
   extract
 }
 
-# timing on extracted wires of the nominal rules, an estimate ahead of sign-off's own extraction
+# timing on wires extracted as sign-off extracts them
 record_timing routed
 record slew_violations [sta::max_slew_violation_count]
 record capacitance_violations [sta::max_capacitance_violation_count]

@@ -18,7 +18,12 @@ set sram_masters {
 # the memories are characterized at -55 C for the fast corner, the cells at -40 C
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# parasitics: the extraction rules that sign-off reads, and its corners, which scale capacitance by 12%
+# and keep resistance nominal; flow/rc.tcl holds the estimates derived from these rules and the LEF
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 fast 0.88}
+set signal_estimate_layers {Metal2 Metal3 Metal4}
+set clock_estimate_layers {Metal5}
 set site CoreSite
 set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp

@@ -1,5 +1,6 @@
 set flow_dir [file normalize [file dirname [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/parasitics.tcl
 
 set results $::env(FLOW_RESULTS)
 set stage_dir $results/$::env(FLOW_STAGE)
@@ -35,7 +36,7 @@ proc load_design {stage} {
   }
   read_sdc $::env(FLOW_SDC)
 
-  source $::rc_script
+  set_flow_rc
   set_dont_use $::dont_use_cells
 }
 

@@ -1,6 +1,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set script [file normalize [info script]]
 source $root/flow/settings.tcl
+source $root/flow/parasitics.tcl
 source $root/flow/trace.tcl
 
 set modes {func shift}
@@ -104,7 +105,7 @@ proc region_of {gate} {
 set clock_nets {}
 
 proc measure {mode corner def figures} {
-  global root tech_lef cell_lef sram_dir sram_masters cell_lib sram_corner rc_script regional_gates
+  global root tech_lef cell_lef sram_dir sram_masters cell_lib sram_corner regional_gates
   set_thread_count 4
   read_lef $tech_lef
   read_lef $cell_lef
@@ -122,11 +123,11 @@ proc measure {mode corner def figures} {
   set parasitics [setting CLOCK_REPORT_PARASITICS placement]
   switch $parasitics {
     placement {
-      source $rc_script
+      set_flow_rc $corner
       estimate_parasitics -placement
     }
     extract {
-      extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+      read_spef [dict get [extract_corners [file rootname [setting CLOCK_REPORT_OUT]]_$mode] $corner]
     }
     spef {
       read_spef [setting CLOCK_REPORT_SPEF_[string toupper $corner]]
