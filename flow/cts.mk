@@ -7,8 +7,10 @@ CLOCK_REPORT := $(BUILD)/cts/clock_report.txt
 FINAL_CLOCK_REPORT := $(BUILD)/final/clock_report.txt
 CLOCK_CASE := tests/cases/clock_moved_gate
 CLOCK_CASE_DIR := $(BUILD)/clock-case
+ENABLE_CASE := tests/cases/gate_enable_faults
+ENABLE_CASE_DIR := $(BUILD)/enable-case
 
-.PHONY: cts clock-report clock-report-final clock-report-case
+.PHONY: cts clock-report clock-report-final clock-report-case clock-report-enable-case
 
 cts: $(CTS_DEF)
 
@@ -58,3 +60,21 @@ clock-report-case: $(CTS_DEF)
 	@grep -qF "$$(cat $(CLOCK_CASE)/expected.txt)" $(CLOCK_CASE_DIR)/clock_report.txt || \
 	  { echo "clock-report-case: the report failed without naming the gate spread"; exit 1; }
 	@echo "clock-report-case: the moved gate fails the report"
+
+# the report must fail on a tree whose filter gate enable carries a delay chain and whose equalizer gate
+# enable is unconnected, and name each line of the case's expected.txt
+clock-report-enable-case: $(CTS_DEF)
+	@mkdir -p $(ENABLE_CASE_DIR)
+	@CASE_DEF=$(CTS_DEF) CASE_OUT=$(ENABLE_CASE_DIR)/broken_enable.def \
+	  $(OPENROAD) -no_init -no_splash -exit $(ENABLE_CASE)/break_enable.tcl > $(ENABLE_CASE_DIR)/break_enable.log 2>&1
+	@rm -f $(ENABLE_CASE_DIR)/clock_report.txt
+	@if CLOCK_REPORT_DEF=$(ENABLE_CASE_DIR)/broken_enable.def CLOCK_REPORT_OUT=$(ENABLE_CASE_DIR)/clock_report.txt \
+	    CLOCK_REPORT_TOOL=$(OPENROAD) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
+	    > $(ENABLE_CASE_DIR)/report.log 2>&1; then \
+	  echo "clock-report-enable-case: the report passed a broken gate enable"; exit 1; \
+	fi
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(ENABLE_CASE_DIR)/clock_report.txt || \
+	    { echo "clock-report-enable-case: the report failed without naming '$$expected'"; exit 1; }; \
+	done < $(ENABLE_CASE)/expected.txt
+	@echo "clock-report-enable-case: the broken gate enables fail the report"

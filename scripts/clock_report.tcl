@@ -3,6 +3,7 @@ set script [file normalize [info script]]
 source $root/flow/settings.tcl
 source $root/flow/parasitics.tcl
 source $root/flow/trace.tcl
+source $root/scripts/gate_enable.tcl
 
 set modes {func shift}
 set corners {slow fast}
@@ -169,6 +170,14 @@ proc measure {mode corner def figures} {
   }
   puts $out [list trunk_end [$net getName] $index $gates_found]
 
+  # regional spines: the drivers beside the gates and the taps above the trees
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_dsp_(spine|tap)_([a-z]+)_[0-9]+$} [$inst getName] -> level region]} {
+      set output [get_pins [$inst getName]/X]
+      puts $out [list spine $level $region [$inst getName] [arrival $output 0 max] [arrival $output 0 min]]
+    }
+  }
+
   # sinks of every clock
   foreach port {clk_dsp clk_rec clk_fe clk_reg} {
     foreach sink [trace_clock $port] {
@@ -195,6 +204,7 @@ proc measure {mode corner def figures} {
       puts $out [list sink $port $group $kind $name [arrival $pin $inverted max] [arrival $pin $inverted min]]
     }
   }
+  gate_enable_measure $out $mode
   close $out
 
   # extracted wires exist only on a routed layout
@@ -283,6 +293,7 @@ foreach mode $modes {
     set key "$mode $corner"
     set trunk {}
     set gates {}
+    set spines {}
     array unset late
     array unset early
     array unset registers
@@ -296,8 +307,14 @@ foreach mode $modes {
         gate {
           lappend gates [lrange $record 1 end]
         }
+        spine {
+          lappend spines [lrange $record 1 end]
+        }
         trunk_end {
           lassign [lrange $record 1 end] end_net trunk_count gates_found
+        }
+        enable {
+          gate_enable_record $key [lrange $record 1 end]
         }
         sink {
           lassign [lrange $record 1 end] clock group kind name at_late at_early
@@ -387,6 +404,7 @@ foreach mode $modes {
 
     # details kept for the tables below
     set detail($key,trunk) $trunk
+    set detail($key,spines) $spines
     set detail($key,gates) $gates
     foreach group {u_cg_filter u_cg_update u_cg_equalizer ungated} {
       set values {}
@@ -406,6 +424,9 @@ foreach mode $modes {
           check [expr {$at_late >= [minimum $values]}] \
             [format "%s: %s clocked %.3f ns before the earliest register of %s" $key $name \
               [expr {[minimum $values] - $at_late}] $group]
+          check [expr {$at_late <= [maximum $values]}] \
+            [format "%s: %s clocked %.3f ns after the latest register of %s" $key $name \
+              [expr {$at_late - [maximum $values]}] $group]
         }
       }
     }
@@ -450,6 +471,28 @@ foreach gate $detail($first_key,gates) {
   line "%-34s %s" $name [join $row ""]
 }
 
+set spine_regions [lsort -unique [lmap item $detail($first_key,spines) { lindex $item 1 }]]
+if {[llength $spine_regions] > 0} {
+  line ""
+  line "regional spines, late arrival at the cell output: drivers and taps, count and min / max"
+  foreach region $spine_regions {
+    foreach level {spine tap} {
+      set row {}
+      foreach key $keys {
+        set values {}
+        foreach item $detail($key,spines) {
+          if {[lindex $item 0] eq $level && [lindex $item 1] eq $region} {
+            lappend values [lindex $item 3]
+          }
+        }
+        set count [llength $values]
+        lappend row [format %-18s [format "%.3f %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]]
+      }
+      line "%-34s %s" "$region [expr {$level eq "spine" ? "drivers" : "taps"}] ($count)" [join $row ""]
+    }
+  }
+}
+
 line ""
 line "sinks by region: count, late arrival min / mean / max"
 foreach group {u_cg_filter u_cg_update u_cg_equalizer ungated rec,west rec,east rec,forwarded clk_fe clk_reg} {
@@ -471,6 +514,8 @@ foreach name [lsort [lmap item [array names detail "$first_key,macro,*"] { linde
   }
   line "%-22s %-15s %s" $name $group [join $row ""]
 }
+
+gate_enable_report $keys
 
 line ""
 if {[llength $failures] == 0} {
