@@ -350,28 +350,153 @@ puts [format "clk_rec: trunk %.0f um, branches %.0f and %.0f um, %d west and %d 
   [path_length $rec_path] [path_length $west_path] [path_length $east_path] \
   [llength $west_pins] [llength $east_pins]]
 
-# trunks and upper tree levels on Metal5 and TopMetal1, the trunks with double width and spacing;
+# regional spines: a large driver beside each root feeds one net, laid on Metal5 and TopMetal1, to a
+# tap at the centre of each group of the root's sinks; the tree builder works only below the taps.
+# Groups come from a few rounds of k-means on the sink locations, started from sinks evenly spaced in
+# x, with distance in y counted three times, so that they follow the bands and never span a strip
+proc sink_groups {pins count} {
+  set points {}
+  foreach iterm $pins {
+    lappend points [pin_location $iterm]
+  }
+  set order [lsort -real -index 0 [lmap point $points { set point }]]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [lindex $order [expr {int(($index + 0.5) * [llength $order] / $count)}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach iterm $pins point $points {
+      lassign $point x y
+      set best 0
+      set best_distance 1e12
+      foreach centre $centres index [lsearch -all $centres *] {
+        set distance [expr {abs($x - [lindex $centre 0]) + $::spine_height_weight * abs($y - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list [list $iterm $x $y]]]
+    }
+    set moved 0
+    foreach group $members index [lsearch -all $members *] {
+      if {[llength $group] == 0} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $group {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      if {$centre ne [lindex $centres $index]} {
+        set moved 1
+      }
+      lset centres $index $centre
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  set groups {}
+  foreach group $members centre $centres {
+    if {[llength $group] > 0} {
+      lappend groups [list $centre [lmap member $group { lindex $member 0 }]]
+    }
+  }
+  return $groups
+}
+
+set spine_cells {}
+set spine_nets {}
+set tap_nets {}
+proc build_spine {net region} {
+  global block db spine_driver spine_tap spine_sinks_per_tap spine_cells spine_nets tap_nets spine_taps
+  set loads [net_loads $net]
+  set count [expr {max(1, round([llength $loads] / double($spine_sinks_per_tap)))}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set groups [lsort -real -index {0 0} [sink_groups $loads $count]]
+
+  # the cells' fanout limit of 8 holds on the spine too, so a spine of more taps gets a driver for
+  # each run of taps from west to east
+  set drivers [expr {int(ceil([llength $groups] / 8.0))}]
+  set per_driver [expr {int(ceil([llength $groups] / double($drivers)))}]
+  set index 0
+  foreach group $groups {
+    set number [expr {$index / $per_driver}]
+    if {$index % $per_driver == 0} {
+      set driver [odb::dbInst_create $block [$db findMaster $spine_driver] clk_dsp_spine_${region}_$number]
+      set spine [odb::dbNet_create $block clk_dsp_spine_${region}_${number}_net]
+      $spine setSigType CLOCK
+      [$driver findITerm A] connect $net
+      [$driver findITerm X] connect $spine
+      put_cell $driver {*}[pin_location [net_driver $net]]
+      lappend spine_cells $driver
+      lappend spine_nets $spine
+    }
+    lassign $group centre pins
+    set tap [odb::dbInst_create $block [$db findMaster $spine_tap] clk_dsp_tap_${region}_$index]
+    set tap_net [odb::dbNet_create $block clk_dsp_tap_${region}_${index}_net]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $spine
+    [$tap findITerm X] connect $tap_net
+    foreach iterm $pins {
+      $iterm connect $tap_net
+    }
+    put_cell $tap {*}[clear_of_macros {*}$centre {*}[pin_location [$driver findITerm X]]]
+    lappend spine_cells $tap
+    lappend tap_nets $tap_net
+    lappend spine_taps($region) $tap
+    puts [format "spine %s %d, tap %d: %d sinks about %.0f %.0f" $region $number $index [llength $pins] {*}$centre]
+    incr index
+  }
+}
+
+set spine_driver sg13g2_buf_16
+set spine_sinks_per_tap 150
+set spine_height_weight 3.0
+set spine_tap sg13g2_buf_16
+# memory clock pins leave the regional nets while the trees are built, and are hung later on leaf
+# nets of their own region, beside registers of the region's middle arrival
+set memory_pins {}
+foreach gate $gates {
+  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+    if {[is_macro [$iterm getInst]]} {
+      lappend memory_pins [list $iterm $gate]
+      $iterm disconnect
+    }
+  }
+}
+
+build_spine $ungated_net ungated
+foreach gate $gates {
+  regexp {u_cg_([a-z]+)} [$gate getName] -> region
+  build_spine [[$gate findITerm GCLK] getNet] $region
+}
+
+# trunks, spines and upper tree levels on Metal5 and TopMetal1, the trunks with double width and spacing;
 # the router keeps to the layers only if the route stage sets the same clock layers
 set_routing_layers -signal $signal_layers -clock Metal5-TopMetal1
 create_ndr -name clock_trunk -width {Metal1:Metal4 *1 Metal5 *2 TopMetal1:TopMetal2 *1} \
   -spacing {Metal1:Metal4 *1 Metal5:TopMetal1 *2 TopMetal2 *1}
-foreach net $trunk_nets {
+foreach net [concat $trunk_nets $spine_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 global_connect
 detailed_placement
-foreach inst [concat $trunk_cells [list $forward] $gates] {
+foreach inst [concat $trunk_cells $spine_cells [list $forward] $gates] {
   $inst setPlacementStatus FIRM
 }
-# trunk buffers stay as placed; their nets stay free, since the branch ends are roots of trees
+# trunk and spine buffers stay as placed; their nets stay free, since the branch ends are roots of trees
 set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 
-# trees under the gates, the ungated root, both clk_rec branches and the small clocks
-set tree_nets [list [$ungated_net getName] [$west_net getName] [$east_net getName] \
-  [[port_net clk_fe] getName] [[port_net clk_reg] getName]]
-foreach gate $gates {
-  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
-}
+# trees under the spine taps, both clk_rec branches and the small clocks
+set tree_nets [concat [lmap net $tap_nets { $net getName }] [list [$west_net getName] [$east_net getName] \
+  [[port_net clk_fe] getName] [[port_net clk_reg] getName]]]
 set tool_arguments {}
 if {[info exists ::env(CTS_TOOL_ARGS)]} {
   set tool_arguments $::env(CTS_TOOL_ARGS)
@@ -513,6 +638,9 @@ proc balance {roots} {
       [$root getName] $count $mean($root) $latest]
   }
 }
+foreach spine [lsort [array names spine_taps]] {
+  balance $spine_taps($spine)
+}
 balance [list $ungated_root {*}$gates]
 set west_root [net_driver $west_net]
 set east_root [net_driver $east_net]
@@ -540,40 +668,167 @@ if {abs($early_offset) < abs($end_offset)} {
 puts [format "rec_clk_out: %.3f ns from the east stage one buffer up the branch, %.3f at its end" \
   $early_offset $end_offset]
 
-# a memory clock pin must not come before its region's earliest register at either corner
-foreach root $gates {
-  set memories {}
+# nets of a tree whose loads are all registers
+proc leaf_nets {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    set loads [net_loads $net]
+    set registers 0
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend nets [output_net $inst]
+      } elseif {[is_register $inst]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $registers == [llength $loads]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# each memory clock pin joins the nearest leaf net with room under the fanout limit whose registers
+# arrive nearest the middle of their region's range at both corners
+# the estimate before routing misses single arrivals by up to about 80 ps at the slow corner, so
+# a pin is kept out of the outer quarter of its region's range at either end
+set memory_margin 0.25
+set memory_reach 150.0
+foreach gate $gates {
+  set registers {}
+  foreach iterm [tree_sinks [[$gate findITerm GCLK] getNet]] {
+    if {[is_register [$iterm getInst]]} {
+      lappend registers $iterm
+    }
+  }
   foreach corner {slow fast} {
-    set earliest($corner) 1e9
-  }
-  foreach iterm $sinks($root) {
-    if {[is_macro [$iterm getInst]]} {
-      lappend memories $iterm
-      continue
+    set low($gate,$corner) 1e9
+    set high($gate,$corner) -1e9
+    foreach iterm $registers {
+      set late($iterm,$corner) [arrival_at $iterm $corner]
+      set low($gate,$corner) [expr {min($low($gate,$corner), $late($iterm,$corner))}]
+      set high($gate,$corner) [expr {max($high($gate,$corner), $late($iterm,$corner))}]
     }
+  }
+  set leaves($gate) {}
+  foreach net [leaf_nets [[$gate findITerm GCLK] getNet]] {
+    set loads [net_loads $net]
     foreach corner {slow fast} {
-      set earliest($corner) [expr {min($earliest($corner), [arrival_at $iterm $corner])}]
+      set leaf_mean($net,$corner) 0.0
+      foreach iterm $loads {
+        set leaf_mean($net,$corner) [expr {$leaf_mean($net,$corner) + $late($iterm,$corner) / [llength $loads]}]
+      }
+    }
+    lappend leaves($gate) [list $net [pin_location [net_driver $net]]]
+  }
+}
+
+# a pin arrives a little apart from the registers of its leaf net; that offset, measured after each
+# round, moves the pin to the leaf net near it that then lands nearest the middle of the range
+proc memory_cost {iterm gate net} {
+  global low high leaf_mean offset
+  set cost 0.0
+  foreach corner {slow fast} {
+    set middle [expr {($low($gate,$corner) + $high($gate,$corner)) / 2}]
+    set expected [expr {$leaf_mean($net,$corner) + $offset($iterm,$corner)}]
+    set cost [expr {max($cost, abs($expected - $middle) / ($high($gate,$corner) - $low($gate,$corner)))}]
+  }
+  return $cost
+}
+
+foreach item $memory_pins {
+  lassign $item iterm gate
+  lassign [pin_location $iterm] pin_x pin_y
+  set candidates($iterm) {}
+  foreach leaf $leaves($gate) {
+    lassign $leaf net location
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$distance <= $memory_reach} {
+      lappend candidates($iterm) [list $net $distance]
     }
   }
-  foreach iterm $memories {
-    set early -1e9
+  if {[llength $candidates($iterm)] == 0} {
+    error "cts: no leaf net of [$gate getName] within $memory_reach um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach corner {slow fast} {
+    set offset($iterm,$corner) 0.0
+  }
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  foreach item $memory_pins {
+    lassign $item iterm gate
+    set current [$iterm getNet]
+    if {$current ne "NULL"} {
+      $iterm disconnect
+    }
+    set best ""
+    set best_cost 1e9
+    foreach candidate $candidates($iterm) {
+      lassign $candidate net distance
+      if {[llength [net_loads $net]] >= 8} {
+        continue
+      }
+      set cost [expr {[memory_cost $iterm $gate $net] + $distance / 3000.0}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+  }
+  timing_update
+  set worst 0.0
+  foreach item $memory_pins {
+    lassign $item iterm gate
+    set net [$iterm getNet]
     foreach corner {slow fast} {
-      set early [expr {max($early, $earliest($corner) - [arrival_at $iterm $corner])}]
+      set offset($iterm,$corner) [expr {[arrival_at $iterm $corner] - $leaf_mean($net,$corner)}]
     }
-    if {$early > 0.0} {
-      set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_delay
-      lappend balance_cells [cell_before_pin $iterm sg13g2_buf_2 $name CLOCK]
-      puts [format "memory clock %s/%s: %.3f ns before its region, delayed" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $early]
+    set cost [memory_cost $iterm $gate $net]
+    if {![info exists kept($iterm)] || $cost < [lindex $kept($iterm) 1]} {
+      set kept($iterm) [list $net $cost]
+    }
+    set worst [expr {max($worst, $cost)}]
+  }
+  puts [format "memory clocks, round %d: worst pin at %.2f of its region's range from the middle" $round $worst]
+}
+
+# each pin goes back to the leaf net on which it landed best
+foreach item $memory_pins {
+  lassign $item iterm gate
+  $iterm disconnect
+  $iterm connect [lindex $kept($iterm) 0]
+}
+timing_update
+set memory_outside 0
+foreach item $memory_pins {
+  lassign $item iterm gate
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set outside {}
+  foreach corner {slow fast} {
+    set arrival [arrival_at $iterm $corner]
+    set margin [expr {$memory_margin * ($high($gate,$corner) - $low($gate,$corner))}]
+    if {$arrival < $low($gate,$corner) + $margin || $arrival > $high($gate,$corner) - $margin} {
+      lappend outside $corner
     }
   }
+  incr memory_outside [llength $outside]
+  puts [format "memory clock %s: %.3f ns in %.3f to %.3f at the slow corner%s" $name [arrival_at $iterm slow] \
+    $low($gate,slow) $high($gate,slow) [expr {[llength $outside] ? ", in the outer quarter at $outside" : ""}]]
 }
 join_regions
 detailed_placement
 foreach inst $balance_cells {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap inst $balance_cells { $inst getName }]
+set_dont_touch [lmap inst [concat $spine_cells $balance_cells] { $inst getName }]
 
 # timing with the built tree
 set ::clock_tree_built 1
@@ -656,6 +911,7 @@ foreach inst [$block getInsts] {
 puts $summary [format "memory_input_hold_ns %.3f" $memory_hold]
 puts $summary "memory_delay_cells [llength $delay_cells]"
 puts $summary "balance_cells [llength $balance_cells]"
+puts $summary "memory_clocks_outside_range $memory_outside"
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/cts_hold.rpt
