@@ -79,17 +79,30 @@ gds-check-case: $(FINAL_GDS)
 	done < $(GDS_CASE)/expected.txt
 	@echo "gds-check-case: every faulty layout fails the check"
 
-# hand-off views: LEF abstract, Liberty for each mode and corner, SPEF for each corner, netlist, SDC, GDS
+# hand-off views: LEF abstract, Liberty for each mode and corner, SPEF for each corner, the logical and
+# physical netlists, the SDC of each mode and the GDS; the models are then timed in a wrapper against
+# the flat layout, and the models and the abstract are copied to the committed folder
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEWS_DIR)/$(TOP).v \
+  $(VIEWS_DIR)/$(TOP)_physical.v $(VIEWS_DIR)/$(TOP).gds
+COMMITTED_VIEWS_DIR := views
+COMMITTED_VIEWS := $(patsubst $(VIEWS_DIR)/%,$(COMMITTED_VIEWS_DIR)/%,$(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).lef)
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
+VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/compare_$(mode)_$(corner).txt))
+STA ?= sta
 
-$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF) flow/extract.tcl flow/settings.tcl
+.PHONY: model-check-views model-check-views-case
+
+views: $(VIEW_FILES) model-check-views $(COMMITTED_VIEWS)
+
+# one extraction gives both corners, made as sign-off makes it
+$(VIEW_SPEFS) &: $(FINAL_DEF) flow/extract.tcl flow/parasitics.tcl flow/rc.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
-	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_CORNER=$* EXTRACT_SPEF=$@ \
-	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl > $(VIEWS_DIR)/logs/extract_$*.log 2>&1 || \
-	  { tail -20 $(VIEWS_DIR)/logs/extract_$*.log; exit 1; }
+	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_PREFIX=$(VIEWS_DIR)/$(TOP) \
+	  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit flow/extract.tcl > $(VIEWS_DIR)/logs/extract.log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/logs/extract.log; exit 1; }
 
 # the views' constraints leave out the driving cells, which the timing model would count into every arc
 $(VIEWS_DIR)/model_%.sdc: constraints/%.sdc
@@ -102,7 +115,9 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
 
 # $(call view_rule,MODE,CORNER)
 define view_rule
-$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(FINAL_DB) $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/model_$(1).sdc flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(FINAL_DB) $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/model_$(1).sdc flow/views.tcl \
+  flow/settings.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
 	VIEW_DB=$(FINAL_DB) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/model_$(1).sdc \
 	  VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef VIEW_LIB=$$@ FLOW_THREADS=$(LAYOUT_THREADS) \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/view_$(1)_$(2).log 2>&1 || \
@@ -110,19 +125,85 @@ $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(FINAL_DB) $(VIEWS_DIR)/$(TOP)_$(2).spef $(V
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
 
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/model_func.sdc flow/views.tcl
-	VIEW_DB=$(FINAL_DB) VIEW_MODE=func VIEW_CORNER=slow VIEW_SDC=$(VIEWS_DIR)/model_func.sdc \
-	  VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef VIEW_LIB=$(VIEWS_DIR)/logs/abstract.lib VIEW_LEF=$@ \
-	  FLOW_THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 || \
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEW_DB=$(FINAL_DB) VIEW_LEF=$@ FLOW_THREADS=$(LAYOUT_THREADS) \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 || \
 	  { tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(VIEWS_DIR)/$(TOP)_physical.v: $(FINAL_PHYSICAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# each model in a wrapper against flat timing of the routed layout, with the same wires and constraints;
+# a port group whose worst slack differs by more than 10 ps fails
+# $(call model_check_rule,MODE,CORNER)
+define model_check_rule
+$(VIEW_CHECK_DIR)/flat_$(1)_$(2).txt: $(FINAL_DEF) $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/model_$(1).sdc scripts/compare_models.tcl
+	@mkdir -p $$(@D)
+	COMPARE_ROLE=flat COMPARE_CORNER=$(2) COMPARE_DEF=$(FINAL_DEF) COMPARE_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+	  COMPARE_SDC=$(VIEWS_DIR)/model_$(1).sdc COMPARE_OUT=$$@ \
+	  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit scripts/compare_models.tcl > $$@.log 2>&1 || \
+	  { tail -20 $$@.log; exit 1; }
+
+$(VIEW_CHECK_DIR)/model_$(1)_$(2).txt: $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEW_CHECK_DIR)/flat_$(1)_$(2).txt \
+  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/model_$(1).sdc scripts/compare_models.tcl
+	COMPARE_ROLE=model COMPARE_LIB=$$< COMPARE_FLAT=$(VIEW_CHECK_DIR)/flat_$(1)_$(2).txt \
+	  COMPARE_NETLIST=$(VIEWS_DIR)/$(TOP).v COMPARE_WRAPPER=$(VIEW_CHECK_DIR)/wrapper_$(1)_$(2).v \
+	  COMPARE_SDC=$(VIEWS_DIR)/model_$(1).sdc COMPARE_OUT=$$@ \
+	  $(STA) -no_init -no_splash -exit scripts/compare_models.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(VIEW_CHECK_DIR)/compare_$(1)_$(2).txt: $(VIEW_CHECK_DIR)/flat_$(1)_$(2).txt $(VIEW_CHECK_DIR)/model_$(1)_$(2).txt
+	@COMPARE_ROLE=compare COMPARE_LABEL=$(1)_$(2) COMPARE_FLAT=$$< COMPARE_MODEL=$(VIEW_CHECK_DIR)/model_$(1)_$(2).txt \
+	  tclsh scripts/compare_models.tcl > $$@.next; status=$$$$?; cat $$@.next; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.next $$@; else exit 1; fi
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_check_rule,$(mode),$(corner)))))
+
+model-check-views: $(VIEW_CHECK_DIR)/passed
+
+$(VIEW_CHECK_DIR)/passed: $(VIEW_CHECKS)
+	@cat $^ > $(VIEW_CHECK_DIR)/summary.txt
+	@touch $@
+	@echo "model-check-views: every model agrees with flat timing, see $(VIEW_CHECK_DIR)/summary.txt"
+
+# the check must fail on a model whose one arc the case damages, at that arc's port group only
+MODEL_CASE := tests/cases/model_damaged_arc
+MODEL_CASE_DIR := $(BUILD)/model-case
+
+model-check-views-case: $(VIEWS_DIR)/$(TOP)_func_slow.lib $(VIEW_CHECK_DIR)/flat_func_slow.txt $(VIEWS_DIR)/$(TOP).v \
+  $(VIEWS_DIR)/model_func.sdc
+	@rm -rf $(MODEL_CASE_DIR)
+	@mkdir -p $(MODEL_CASE_DIR)
+	tclsh $(MODEL_CASE)/damage_arc.tcl $< $(MODEL_CASE_DIR)/$(TOP)_func_slow.lib
+	COMPARE_ROLE=model COMPARE_LIB=$(MODEL_CASE_DIR)/$(TOP)_func_slow.lib COMPARE_FLAT=$(VIEW_CHECK_DIR)/flat_func_slow.txt \
+	  COMPARE_NETLIST=$(VIEWS_DIR)/$(TOP).v COMPARE_WRAPPER=$(MODEL_CASE_DIR)/wrapper.v \
+	  COMPARE_SDC=$(VIEWS_DIR)/model_func.sdc COMPARE_OUT=$(MODEL_CASE_DIR)/model.txt \
+	  $(STA) -no_init -no_splash -exit scripts/compare_models.tcl > $(MODEL_CASE_DIR)/model.log 2>&1 || \
+	  { tail -20 $(MODEL_CASE_DIR)/model.log; exit 1; }
+	@if COMPARE_ROLE=compare COMPARE_LABEL=func_slow COMPARE_FLAT=$(VIEW_CHECK_DIR)/flat_func_slow.txt \
+	  COMPARE_MODEL=$(MODEL_CASE_DIR)/model.txt tclsh scripts/compare_models.tcl > $(MODEL_CASE_DIR)/compare.txt; then \
+	  cat $(MODEL_CASE_DIR)/compare.txt; echo "model-check-views-case: the damaged model passed"; exit 1; \
+	fi
+	@cat $(MODEL_CASE_DIR)/compare.txt
+	@awk '/FAIL/ { print $$2, $$3 }' $(MODEL_CASE_DIR)/compare.txt > $(MODEL_CASE_DIR)/failed.txt
+	@cmp -s $(MODEL_CASE_DIR)/failed.txt $(MODEL_CASE)/expected.txt || \
+	  { echo "model-check-views-case: failed groups differ from $(MODEL_CASE)/expected.txt:"; cat $(MODEL_CASE_DIR)/failed.txt; exit 1; }
+	@echo "model-check-views-case: the damaged model fails the check at $$(paste -sd' ' $(MODEL_CASE)/expected.txt) only"
+
+# the committed models and abstract, once the models agree with flat timing; a copy that already
+# equals the built view is left as it is
+$(COMMITTED_VIEWS_DIR)/%: $(VIEWS_DIR)/% $(VIEW_CHECK_DIR)/passed FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp $< $@; echo "views: $@ renewed from $<"; }
 
 # the README's picture of the final layout
 LAYOUT_PICTURE := runs/layout.png
