@@ -22,7 +22,8 @@ FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all ci rtl-lint vectors vectors-check model-check bench synth equivalence early signoff signoff-run clean FORCE
+.PHONY: all ci rtl-lint vectors vectors-check model-check bench proofs proofs-case synth equivalence early signoff \
+  signoff-run clean FORCE
 
 all: synth
 
@@ -63,6 +64,40 @@ model-check:
 # testbench, its coverage and its mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+# proofs that mutants which no test can catch change nothing at the ports
+PROOF_DIR := $(BUILD)/proofs
+PROOFS := $(basename $(notdir $(wildcard tests/proofs/*.sby)))
+PROOF_CASE := tests/cases/proof_clear_address
+PROOF_MEMORY_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
+
+# $(call proof_sources,DIR)
+define proof_sources
+@rm -rf $(1) && mkdir -p $(1)/kit
+python3 tests/proofs/make_sources.py $(1)/src
+cp tests/proofs/*.sby tests/proofs/*.sv tests/proofs/*.svh tests/proofs/*.v $(1)/
+ln -s $(PROOF_MEMORY_MODELS) $(1)/kit/
+endef
+
+# each proof passes only with sby's PASS; a failed, undecided or broken proof fails the target
+proofs:
+	$(call proof_sources,$(PROOF_DIR))
+	@status=0; for proof in $(PROOFS); do \
+	  (cd $(PROOF_DIR) && timeout 1800 sby -f $$proof.sby > $$proof.log 2>&1); \
+	  result=$$(cut -d' ' -f1 $(PROOF_DIR)/$$proof/status 2>/dev/null); \
+	  printf '%-20s %s\n' $$proof "$${result:-ERROR}"; \
+	  if [ "$$result" != PASS ]; then tail -5 $(PROOF_DIR)/$$proof.log; status=1; fi; \
+	done; exit $$status
+
+# the proof must fail on a mutant that changes an output
+proofs-case:
+	$(call proof_sources,$(PROOF_DIR)/case)
+	sed -f $(PROOF_CASE)/mutant.sed $(PROOF_DIR)/case/src/sequencer.sv > $(PROOF_DIR)/case/mutant_clear_address.sv
+	@! cmp -s $(PROOF_DIR)/case/src/sequencer.sv $(PROOF_DIR)/case/mutant_clear_address.sv || { echo "FAILED: the case changed nothing"; exit 1; }
+	cp $(PROOF_CASE)/case.sby $(PROOF_CASE)/outputs.svh $(PROOF_DIR)/case/
+	@cd $(PROOF_DIR)/case && timeout 600 sby -f case.sby > case.log 2>&1; \
+	$(call simulation_failed_as_expected,case.log,$(CURDIR)/$(PROOF_CASE)/expected.txt)
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -132,8 +167,8 @@ exit $$status
 endef
 
 # continuous integration
-CI_STEPS := vectors-check model-check rtl-lint bench synth reset-known reset-known-case place floorplan-check \
-  floorplan-check-case scan-flush scan-flush-case equivalence early
+CI_STEPS := vectors-check model-check rtl-lint bench proofs proofs-case synth reset-known reset-known-case place \
+  floorplan-check floorplan-check-case scan-flush scan-flush-case equivalence early
 
 ci:
 	$(call run_steps,$(CI_STEPS),$(BUILD)/ci_summary.txt)

@@ -88,6 +88,7 @@
       "+test=resets",
       "+test=registers",
       "+test=stalls",
+      "+test=crossing",
       "+test=reset_random +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",

@@ -73,3 +73,23 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 scheme = "qualified"
 from = ["u_settings.offer", "u_settings.snapshot"]
 reason = "settings and status words held while the handshake toggles cross, loaded only on a synchronized toggle"
+
+[[fault]]
+patch = "tests/faults/rec_bus_third_stage.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/filter_gate_late.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/column_without_conjugate.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/no_lag_floor.patch"
+fails = "bench:run/test=settings"
+
+[[fault]]
+patch = "tests/faults/boundary_after_set_only.patch"
+fails = "bench:run/test=registers"

@@ -832,6 +832,7 @@ module garonne_sic_tb;
   int  group_channel = 0;
   bit  group_truncatable = 1'b0;
   int  groups_seen = 0;
+  event group_completed;
   int  words_ignored = 0;
   real guarantee_from = 0.0;
   bit  register_recovery = 1'b0;
@@ -861,6 +862,7 @@ module garonne_sic_tb;
         if (group_channel == 8) begin
           set_appeared[group_id] = 1'b1;
           groups_seen++;
+          ->group_completed;
           group_channel = 0;
           tag_pointer = group_id + 1;
         end
@@ -1378,6 +1380,38 @@ module garonne_sic_tb;
     register_recovery = 1'b0;
     lenient_until = $realtime + 2.0 * SLOT_NS;
     check_tags_final();
+
+    // DROPPED_SETS counts one for every channel 0 that restarts a set, up to 65,535
+    read_register(ADDR_DROPPED_SETS, value);
+    flood_channel_zero(65534 - int'(value[15:0]) + 1);
+    read_status_after_boundary(ADDR_DROPPED_SETS, 32'd65534, "DROPPED_SETS one below its limit");
+    flood_channel_zero(1);
+    read_status_after_boundary(ADDR_DROPPED_SETS, 32'hFFFF, "DROPPED_SETS at its limit");
+    flood_channel_zero(3);
+    fe_present(tag_word(1, 5));
+    read_status_after_boundary(ADDR_DROPPED_SETS, 32'hFFFF, "DROPPED_SETS after restarts and a stray word at its limit");
+    flood_channel_zero(1);
+    wait_fe_cycles(8);
+    pulse_resets(4'b0010, 0.0, 1'b0);
+    read_status_after_boundary(ADDR_DROPPED_SETS, 32'hFFFF, "DROPPED_SETS after a FIFO clear at its limit");
+  endtask
+
+  // channel 0 words, one at every clk_fe edge
+  task automatic flood_channel_zero(input int count);
+    avoid_edge(RESET_FE);
+    fe_valid = 1'b1;
+    fe_data = {4'd0, random32()};
+    repeat (count) begin
+      @(posedge clk_fe);
+    end
+    #0.5;
+    fe_valid = 1'b0;
+  endtask
+
+  // a status read once the last word has passed the FIFO and a transfer has followed
+  task automatic read_status_after_boundary(input logic [7:0] address, input logic [31:0] expected, input string what);
+    #(2000.0);
+    read_register_expect(address, expected, what);
   endtask
 
   // decoder stalls: DROPPED_SYMBOLS never decreases, words move by valid/ready
@@ -1445,6 +1479,106 @@ module garonne_sic_tb;
       report_error($sformatf("%0d words received and %0d dropped, 80 sent", subsequence_words, value[15:0]));
     end
     $display("stalls: %0d words received, %0d dropped", subsequence_words, value[15:0]);
+  endtask
+
+  // settings crossing: a DCD write taken in each clk_reg cycle from just before the end of the transfer
+  // that a set's end releases until three transfers later, so that writes meet the last cycle of a
+  // transfer and the cycles on either side of it
+  localparam int CROSSING_POINTS = 17;
+  localparam int CROSSING_FIRST  = 3;
+  localparam logic [31:0] CONTROL_ADAPT_THROUGH = 32'hA;
+
+  // nu 1 or 2 and step_bits 1 to 15 under step_exp 14, so that consecutive values give different CYCLES
+  function automatic logic [31:0] crossing_dcd(input int point);
+    return {16'h0, 4'(1 + point % 15), 4'd14, 4'd9, 2'b00, 2'(1 + point % 2)};
+  endfunction
+
+  // CYCLES.last of a set with the design's two MAC lanes, with adapt_en 1 and LAG_FLOOR 0
+  function automatic int crossing_cycles(input logic [31:0] dcd);
+    int updates;
+    int candidates;
+    updates = (dcd[15:12] != 4'd0) ? int'(dcd[1:0]) : 0;
+    candidates = (int'(dcd[15:12]) < int'(dcd[11:8]) + 1) ? int'(dcd[15:12]) : int'(dcd[11:8]) + 1;
+    return 1548 + 256 * 4 + 2 * updates * (257 + candidates);
+  endfunction
+
+  // a read from the test's own thread, which keeps the timing of the writes around it
+  task automatic direct_read(input logic [7:0] address, output logic [31:0] value);
+    real ack_time;
+    register_access(1'b0, address, 32'h0, value, ack_time);
+  endtask
+
+  task automatic test_crossing();
+    logic [31:0] written [CROSSING_POINTS + 1];
+    logic [31:0] value;
+    real ack_time;
+    int set_id;
+    int seen;
+    int edge_taken;
+    int late;
+
+    power_up(1'b0);
+    written[0] = crossing_dcd(0);
+    write_register(ADDR_LAG_FLOOR, 32'h0);
+    write_register(ADDR_CONTROL, CONTROL_ADAPT_THROUGH);
+    write_register(ADDR_DCD, written[0]);
+    wait_ready(200000.0);
+    check_mode = CHECK_TAGS;
+    guarantee_after($realtime);
+    slot_base_edge = fe_edges + 4;
+    slot_index = 0;
+
+    for (int point = 0; point <= CROSSING_POINTS; point++) begin
+      seen = groups_seen;
+      send_slot_set(set_id);
+      while (groups_seen == seen) begin
+        @(group_completed);
+      end
+
+      // the write is taken at clk_reg edge edge_taken after the set's last residual word: the request is
+      // raised in mid-cycle, registered at the next edge and taken at the one after
+      if (point < CROSSING_POINTS) begin
+        written[point + 1] = crossing_dcd(point + 1);
+        edge_taken = CROSSING_FIRST + point;
+        repeat (edge_taken - 2) begin
+          @(posedge clk_reg);
+        end
+        #(PERIOD_REG / 2.0);
+        register_access(1'b1, ADDR_DCD, written[point + 1], value, ack_time);
+        late = 0;
+        do begin
+          direct_read(ADDR_STATUS, value);
+          late = ($realtime - ack_time > 2000.0);
+        end while (value[1] && !late);
+        if (value[1:0] != 2'b01) begin
+          report_error($sformatf("write at clk_reg edge %0d after a set's end: STATUS 0x%0h 2 us later", edge_taken,
+                                 value[1:0]));
+        end
+        direct_read(ADDR_DCD, value);
+        if ((value & field_mask(ADDR_DCD)) !== written[point + 1]) begin
+          report_error($sformatf("write at clk_reg edge %0d after a set's end: DCD reads 0x%08h, 0x%08h written",
+                                 edge_taken, value, written[point + 1]));
+        end
+      end else begin
+        #(2000.0);
+      end
+
+      // the set used the value written at the end of the set before
+      direct_read(ADDR_CYCLES, value);
+      if (int'(value[12:0]) != crossing_cycles(written[point])) begin
+        report_error($sformatf("set %0d took %0d cycles, DCD 0x%05h gives %0d%s", point, value[12:0], written[point],
+                               crossing_cycles(written[point]),
+                               int'(value[12:0]) == crossing_cycles(point > 0 ? written[point - 1] : written[0]) ?
+                               ", the value before the last write" : ""));
+      end
+      direct_read(ADDR_SETS, value);
+      if (value[15:0] != 16'(point + 1)) begin
+        report_error($sformatf("SETS reads %0d after %0d sets", value[15:0], point + 1));
+      end
+    end
+    check_tags_final();
+    $display("crossing: %0d writes taken at clk_reg edges %0d to %0d after a set's end, each checked in the next set",
+             CROSSING_POINTS, CROSSING_FIRST, CROSSING_FIRST + CROSSING_POINTS - 1);
   endtask
 
   // reset sweeps and random resets
@@ -1793,6 +1927,9 @@ module garonne_sic_tb;
       end
       "stalls": begin
         test_stalls();
+      end
+      "crossing": begin
+        test_crossing();
       end
       "reset_random": begin
         test_reset_random();

@@ -1,0 +1,3 @@
+always_comb begin
+  `include "sequencer_outputs.svh"
+end

@@ -1,0 +1,17 @@
+    assert (original.expected == mutant.expected);
+    assert (original.discarding == mutant.discarding);
+    assert (original.staging_full == mutant.staging_full);
+    assert (original.dropped_sets == mutant.dropped_sets);
+    assert (original.staged == mutant.staged);
+    assert (original.state == mutant.state);
+    assert (original.count == mutant.count);
+    assert (original.pass == mutant.pass);
+    assert (original.gate_filter_en == mutant.gate_filter_en);
+    assert (original.gate_update_en == mutant.gate_update_en);
+    assert (original.gate_equalizer_en == mutant.gate_equalizer_en);
+    assert (original.run_cycles == mutant.run_cycles);
+    assert (original.sets == mutant.sets);
+    assert (original.cycles_last == mutant.cycles_last);
+    assert (original.cycles_max == mutant.cycles_max);
+    assert (original.clear_done == mutant.clear_done);
+    assert (original.reading == mutant.reading);

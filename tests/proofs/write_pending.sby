@@ -1,0 +1,20 @@
+[options]
+mode prove
+depth 12
+
+[engines]
+smtbmc z3
+
+[script]
+read_slang -I. garonne_pkg.sv sequencer.sv mutant_write_pending.sv sequencer_pair.sv --top sequencer_pair
+prep -top sequencer_pair
+setundef -init -zero
+
+[files]
+src/garonne_pkg.sv
+src/sequencer.sv
+src/mutant_write_pending.sv
+src/sequencer_pair.sv
+sequencer_outputs.svh src/sequencer_outputs.svh
+sequencer_registers.svh
+properties.svh write_pending.svh
