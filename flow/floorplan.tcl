@@ -157,6 +157,27 @@ for {set bit 0} {$bit < 136} {incr bit} {
 }
 set_io_pin_constraint -mirrored_pins $mirrored
 place_pin -pin_name clk_dsp -layer $pin_layer_vertical -location [list $centre 0.36] -pin_size {0.2 0.72}
+
+# front-end and symbol pins in bit order over their whole stretch of edge; the pin placer packed them
+# at one end, and their wires then ran along the edge to registers spread under it
+proc spread_pins {pattern low high y} {
+  global block pin_layer_vertical track_pitch_x
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  set step [expr {($high - $low) / [llength $names]}]
+  set index 0
+  foreach name [lsort -dictionary $names] {
+    set x [expr {$track_pitch_x * round(($low + ($index + 0.5) * $step) / $track_pitch_x)}]
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $y] -pin_size {0.2 0.72}
+    incr index
+  }
+}
+spread_pins fe_* [expr {$centre - 250}] [expr {$centre + 250}] [expr {$y1 + $y0 - 0.36}]
+spread_pins sym_* [expr {$centre - 250}] [expr {$centre - 10}] 0.36
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1.0
 
 # regional gates together at the centre of the update channel
@@ -260,14 +281,16 @@ proc fence {name box insts} {
     $name [llength $insts] $area [expr {$xh - $xl}] [expr {$yh - $yl}] [expr {100 * $fill}]]
 }
 
-# fifo pocket over the reference memory
+# fifo pocket over the reference memory. The fence leaves the rows along the memory free: buffers that
+# later steps add for the pocket's clock, scan-enable and tie nets join no fence, and the nearest free
+# rows were under the memory's pin row, so their wires crossed the memory and crowded its pins
 set seeds {}
 foreach inst [$block getInsts] {
   if {[is_register $inst] && ([string match u_fe_fifo* [$inst getName]] || [lindex [clock_of $inst] 0] eq "clk_fe")} {
     lappend seeds $inst
   }
 }
-fence fifo_pocket [list [expr {$tap0_right + $macro_halo}] [expr {$ref_top + $macro_halo}] \
+fence fifo_pocket [list [expr {$tap0_right + $macro_halo}] [expr {$ref_top + $macro_halo + $pocket_buffer_strip}] \
   [expr {$tap1_left - $macro_halo}] $y1] [grow $seeds]
 
 # recording-bus stages in the edge columns beside the lower residual strip

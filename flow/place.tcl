@@ -66,6 +66,36 @@ foreach region [$block getRegions] {
     }
   }
 }
+# read data is registered at the memory, so a read register that global placement pushed across its
+# memory goes back beside the pin that feeds it, and legalization then finds it a row there
+set returned 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set north [expr {[$macro getOrient] eq "MX"}]
+  set offset [ord::microns_to_dbu [expr {$macro_halo + 5.0}]]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [net_loads $net] {
+      set cell [$load getInst]
+      set height [[$cell getMaster] getHeight]
+      set y [lindex [$cell getLocation] 1]
+      if {![is_register $cell] || ($north ? $y >= [$box yMax] : $y + $height <= [$box yMin])} {
+        continue
+      }
+      set y [expr {$north ? [$box yMax] + $offset : [$box yMin] - $offset - $height}]
+      $cell setLocation [[$iterm getBBox] xMin] $y
+      incr returned
+    }
+  }
+}
+puts "read registers returned beside their memories: $returned"
+
 step "detailed placement"
 detailed_placement
 check_placement -verbose

@@ -25,14 +25,19 @@ ifeq ($(SRAM_MASTERS),)
 $(error flow/settings.tcl gives no memory masters)
 endif
 
-.PHONY: route final gds gds-check gds-check-case congestion-map views
+.PHONY: route final gds gds-check gds-check-case congestion-map views route-overflow-case
+
+# the stage's overflow count must read a planted congestion report right, where summing usage less
+# capacity over an edge's layers would cancel a congested layer against free ones
+route-overflow-case:
+	tclsh tests/cases/route_overflow/check.tcl
 
 # global route, antennas, repair where needed, fill and detailed route; the stage stops after the
 # global route if that leaves overflow
 route: $(ROUTE_DB)
 
 $(BUILD)/route/inputs.sha: $(CTS_DB) FORCE
-	$(call content_stamp,$(BUILD)/cts/inputs.sha $(FLOW_COMMON) flow/route.tcl $(ROUTE_TOOL_HOOK),$(LAYOUT_VERSION))
+	$(call content_stamp,$(BUILD)/cts/inputs.sha $(FLOW_COMMON) flow/route.tcl flow/port_diodes.tcl $(ROUTE_TOOL_HOOK),$(LAYOUT_VERSION))
 
 $(ROUTE_DB) $(ROUTE_DEF) &: $(BUILD)/route/inputs.sha
 	$(call layout_stage,route)

@@ -41,22 +41,28 @@ proc seconds_since {start} {
   return [format %.0f [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
-# overflow in tracks, summed over the congested gcell edges of the router's report; the report
-# stops at 20,000 edges, so beyond that the sum is a lower bound
+# overflow in tracks and congested gcell edges, from the router's report and the route's markers. The
+# router writes the report only where an edge is congested. The overflow is the report's congestion
+# figure, because usage less capacity sums the layers and hides an edge where one layer is over and
+# another under. An entry without figures, or a marker that the report leaves out, still counts as
+# a congested edge
 proc route_overflow {file} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
   set overflow 0
-  set edges 0
+  set figures 0
+  set entries 0
   if {[file exists $file]} {
     set report [open $file]
-    while {[gets $report line] >= 0} {
-      if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-        incr overflow [expr {$usage - $capacity}]
-        incr edges
-      }
-    }
+    set text [read $report]
     close $report
+    set entries [regexp -all -line {^violation type:} $text]
+    foreach {match congestion} [regexp -all -inline {capacity:\d+ usage:\d+ congestion:(\d+)} $text] {
+      incr overflow $congestion
+      incr figures
+    }
   }
-  return [list $overflow $edges]
+  return [list $overflow [expr {max($markers, $entries, $figures)}]]
 }
 
 # a route that finds no congestion writes the markers of the last one into its report, so they go first
@@ -79,13 +85,16 @@ proc router_violations {file} {
   return $count
 }
 
+# a diode beside the first gate of each input, against long chip-level wires on the block's inputs
+source $flow_dir/port_diodes.tcl
+record port_diodes [place_port_diodes]
+
 # global route
 step "global route"
 set start [clock milliseconds]
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set guide_adjustment $route_adjustment
 set congestion_file $stage_dir/congestion.rpt
 clear_congestion $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file -verbose
@@ -125,34 +134,17 @@ lassign [route_overflow $congestion_file] overflow edges
 record route_overflow_tracks $overflow
 record congested_gcell_edges $edges
 
-# the adjustments hold tracks back to speed up detailed routing; where that leaves overflow, which it
-# does by a track or two at the memories' pin rows, the nets are routed again on the full tracks,
-# and that route is the one judged and followed
-if {$overflow > 0} {
-  step "global route on full tracks"
-  set guide_adjustment {}
-  foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer 0
-    lappend guide_adjustment $layer 0
-  }
-  clear_congestion $congestion_file
-  global_route -allow_congestion -congestion_report_file $congestion_file
-  lassign [route_overflow $congestion_file] overflow edges
-  record full_track_overflow_tracks $overflow
-  record full_track_congested_gcell_edges $edges
-  estimate_parasitics -global_routing
-  record_timing full_tracks
-}
 record global_route_seconds [seconds_since $start]
 report_paths global
 write_guides $stage_dir/$design.guide
 set adjustment_file [open $stage_dir/${design}_guide_adjustment.txt w]
-puts $adjustment_file $guide_adjustment
+puts $adjustment_file $route_adjustment
 close $adjustment_file
 write_def $stage_dir/${design}_global.def
 
-# detailed routing starts only from a global route without overflow
-if {$overflow > 0} {
+# the route is judged on the adjusted tracks that it was made on, and detailed routing starts only
+# from one without overflow
+if {$overflow > 0 || $edges > 0} {
   error "route: the global route leaves $overflow tracks of overflow on $edges gcell edges, see $congestion_file"
 }
 

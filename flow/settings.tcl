@@ -39,7 +39,10 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
-set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# the adjustments keep tracks free on the crowded lower layers, which shortens detailed routing.
+# TopMetal1 gets none: at its 2.28 um pitch a gcell holds three tracks, so any cut takes a whole one
+# (0.15 took 38% of its tracks), and its few wires, which cross the macros, need no spare
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0}
 
 # floorplan
 # memories by their instance paths in the netlist
@@ -62,6 +65,7 @@ set cell_area 848630
 set core_margin 10.0
 set macro_halo 10.0
 set fifo_pocket_height 150.0
+set pocket_buffer_strip 15.0
 set band_height(filter) 300.0
 set band_height(update) 180.0
 set band_height(equalizer) 300.0
@@ -100,4 +104,6 @@ set scan_stripe_height 30.0
 # placement
 set fence_density 0.55
 set enable_fence_side 40.0
-set place_density 0.6
+# cells spread to half the free area at most: at 0.6 the update channel packed its corners beside the
+# residual gaps, where data from the gaps turns along the channel, and the global route overflowed there
+set place_density 0.5

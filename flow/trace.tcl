@@ -26,10 +26,11 @@ proc net_driver {net} {
   return ""
 }
 
+# antenna diodes on a net are no loads of it
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
       lappend loads $iterm
     }
   }
