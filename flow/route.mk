@@ -60,6 +60,24 @@ $(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_PHYSICAL_NETLIST) &: $(BUILD)/final/inputs.sha
 	$(call layout_stage,final)
 
+# the flow's own timing of the finished layout in each mode at each corner, a session each
+REPORT_MODES := func shift
+REPORT_CORNERS := slow fast
+FINAL_TIMING := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(BUILD)/final/timing_$(mode)_$(corner).txt))
+
+.PHONY: final-timing
+final-timing: $(BUILD)/final/timing_summary.txt
+
+$(BUILD)/final/timing_summary.txt: $(FINAL_TIMING)
+	cat $^ > $@
+	@cat $@
+
+$(BUILD)/final/timing_%.txt: $(FINAL_DB) flow/report.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc
+	REPORT_DB=$(FINAL_DB) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  REPORT_OUT=$@.next FLOW_THREADS=4 $(LAYOUT) flow/report.tcl > $(BUILD)/final/timing_$*.log 2>&1 || \
+	  { tail -20 $(BUILD)/final/timing_$*.log; exit 1; }
+	@mv $@.next $@
+
 # GDS from the final DEF and the kit's cell and memory layouts
 gds: $(FINAL_GDS)
 

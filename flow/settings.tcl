@@ -6,8 +6,10 @@ set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set tech_lef $platform_lef/sg13g2_tech.lef
 set cell_lef $platform_lef/sg13g2_stdcell.lef
-set cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# cell timing from the kit platform's Liberty, which sign-off reads: the kit's later revision gives
+# pin capacitance ranges that read hold about 12 ps and setup about 40 ps worse than sign-off
+set cell_lib(slow) $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_dir $kit_ref/sg13g2_sram
 set sram_masters {
   RM_IHPSG13_1P_256x64_c2_bm_bist
