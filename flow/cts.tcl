@@ -409,17 +409,43 @@ proc sink_groups {pins count} {
   return $groups
 }
 
+# a group taller than a macro strip, or wider than a tap's tree serves well, is split in two until
+# none is; outlying sinks then get a small group of their own instead of stretching a large one
+proc split_groups {groups} {
+  global spine_group_height spine_group_span
+  set done {}
+  while {[llength $groups] > 0} {
+    set groups [lassign $groups group]
+    lassign $group centre pins
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+      lassign [pin_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $height}]
+    if {[llength $pins] > 1 && ($height > $spine_group_height || $span > $spine_group_span)} {
+      lappend groups {*}[sink_groups $pins 2]
+    } else {
+      lappend done $group
+    }
+  }
+  return $done
+}
+
 set spine_cells {}
 set spine_nets {}
 set tap_nets {}
 proc build_spine {net region} {
   global block db spine_driver spine_tap spine_sinks_per_tap spine_cells spine_nets tap_nets spine_taps
   set loads [net_loads $net]
-  set count [expr {max(1, round([llength $loads] / double($spine_sinks_per_tap)))}]
   foreach iterm $loads {
     $iterm disconnect
   }
-  set groups [lsort -real -index {0 0} [sink_groups $loads $count]]
+  set count [expr {max(1, round([llength $loads] / double($spine_sinks_per_tap)))}]
+  set groups [lsort -real -index {0 0} [split_groups [sink_groups $loads $count]]]
 
   # the cells' fanout limit of 8 holds on the spine too, so a spine of more taps gets a driver for
   # each run of taps from west to east
@@ -459,6 +485,8 @@ proc build_spine {net region} {
 set spine_driver sg13g2_buf_16
 set spine_sinks_per_tap 150
 set spine_height_weight 3.0
+set spine_group_height 250.0
+set spine_group_span 700.0
 set spine_tap sg13g2_buf_16
 # memory clock pins leave the regional nets while the trees are built, and are hung later on leaf
 # nets of their own region, beside registers of the region's middle arrival
@@ -691,12 +719,18 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# each memory clock pin joins the nearest leaf net with room under the fanout limit whose registers
-# arrive nearest the middle of their region's range at both corners
-# the estimate before routing misses single arrivals by up to about 80 ps at the slow corner, so
-# a pin is kept out of the outer quarter of its region's range at either end
-set memory_margin 0.25
+# each memory clock pin joins a leaf net of its region within reach, under the fanout limit, whose
+# registers arrive nearest the middle of the region's range at both corners; the pin then arrives
+# with those registers, within a picosecond on the routed layout. The arrivals are read on a global
+# route of the whole design, since the placement estimate misses single leaf nets by up to about
+# 100 ps at the slow corner
 set memory_reach 150.0
+set memory_margin 0.25
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
 foreach gate $gates {
   set registers {}
   foreach iterm [tree_sinks [[$gate findITerm GCLK] getNet]] {
@@ -716,113 +750,48 @@ foreach gate $gates {
   set leaves($gate) {}
   foreach net [leaf_nets [[$gate findITerm GCLK] getNet]] {
     set loads [net_loads $net]
+    set cost 0.0
     foreach corner {slow fast} {
-      set leaf_mean($net,$corner) 0.0
+      set mean 0.0
       foreach iterm $loads {
-        set leaf_mean($net,$corner) [expr {$leaf_mean($net,$corner) + $late($iterm,$corner) / [llength $loads]}]
+        set mean [expr {$mean + $late($iterm,$corner) / [llength $loads]}]
       }
+      set middle [expr {($low($gate,$corner) + $high($gate,$corner)) / 2}]
+      set cost [expr {max($cost, abs($mean - $middle) / ($high($gate,$corner) - $low($gate,$corner)))}]
     }
-    lappend leaves($gate) [list $net [pin_location [net_driver $net]]]
+    lappend leaves($gate) [list $net $cost [pin_location [net_driver $net]]]
   }
 }
-
-# a pin arrives a little apart from the registers of its leaf net; that offset, measured after each
-# round, moves the pin to the leaf net near it that then lands nearest the middle of the range
-proc memory_cost {iterm gate net} {
-  global low high leaf_mean offset
-  set cost 0.0
-  foreach corner {slow fast} {
-    set middle [expr {($low($gate,$corner) + $high($gate,$corner)) / 2}]
-    set expected [expr {$leaf_mean($net,$corner) + $offset($iterm,$corner)}]
-    set cost [expr {max($cost, abs($expected - $middle) / ($high($gate,$corner) - $low($gate,$corner)))}]
-  }
-  return $cost
-}
-
-foreach item $memory_pins {
-  lassign $item iterm gate
-  lassign [pin_location $iterm] pin_x pin_y
-  set candidates($iterm) {}
-  foreach leaf $leaves($gate) {
-    lassign $leaf net location
-    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-    if {$distance <= $memory_reach} {
-      lappend candidates($iterm) [list $net $distance]
-    }
-  }
-  if {[llength $candidates($iterm)] == 0} {
-    error "cts: no leaf net of [$gate getName] within $memory_reach um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach corner {slow fast} {
-    set offset($iterm,$corner) 0.0
-  }
-}
-
-for {set round 0} {$round < 4} {incr round} {
-  foreach item $memory_pins {
-    lassign $item iterm gate
-    set current [$iterm getNet]
-    if {$current ne "NULL"} {
-      $iterm disconnect
-    }
-    set best ""
-    set best_cost 1e9
-    foreach candidate $candidates($iterm) {
-      lassign $candidate net distance
-      if {[llength [net_loads $net]] >= 8} {
-        continue
-      }
-      set cost [expr {[memory_cost $iterm $gate $net] + $distance / 3000.0}]
-      if {$cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} {
-      error "cts: no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $best
-  }
-  timing_update
-  set worst 0.0
-  foreach item $memory_pins {
-    lassign $item iterm gate
-    set net [$iterm getNet]
-    foreach corner {slow fast} {
-      set offset($iterm,$corner) [expr {[arrival_at $iterm $corner] - $leaf_mean($net,$corner)}]
-    }
-    set cost [memory_cost $iterm $gate $net]
-    if {![info exists kept($iterm)] || $cost < [lindex $kept($iterm) 1]} {
-      set kept($iterm) [list $net $cost]
-    }
-    set worst [expr {max($worst, $cost)}]
-  }
-  puts [format "memory clocks, round %d: worst pin at %.2f of its region's range from the middle" $round $worst]
-}
-
-# each pin goes back to the leaf net on which it landed best
-foreach item $memory_pins {
-  lassign $item iterm gate
-  $iterm disconnect
-  $iterm connect [lindex $kept($iterm) 0]
-}
-timing_update
 set memory_outside 0
 foreach item $memory_pins {
   lassign $item iterm gate
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set outside {}
-  foreach corner {slow fast} {
-    set arrival [arrival_at $iterm $corner]
-    set margin [expr {$memory_margin * ($high($gate,$corner) - $low($gate,$corner))}]
-    if {$arrival < $low($gate,$corner) + $margin || $arrival > $high($gate,$corner) - $margin} {
-      lappend outside $corner
+  lassign [pin_location $iterm] pin_x pin_y
+  set best ""
+  set best_cost 1e9
+  foreach leaf $leaves($gate) {
+    lassign $leaf net cost location
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$distance > $memory_reach || [llength [net_loads $net]] >= 8} {
+      continue
+    }
+    if {$cost + $distance / 3000.0 < $best_cost} {
+      set best $net
+      set best_cost [expr {$cost + $distance / 3000.0}]
+      set best_spread $cost
     }
   }
-  incr memory_outside [llength $outside]
-  puts [format "memory clock %s: %.3f ns in %.3f to %.3f at the slow corner%s" $name [arrival_at $iterm slow] \
-    $low($gate,slow) $high($gate,slow) [expr {[llength $outside] ? ", in the outer quarter at $outside" : ""}]]
+  if {$best eq ""} {
+    error "cts: no leaf net of [$gate getName] with room within $memory_reach um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set outer [expr {$best_spread > 0.5 - $memory_margin}]
+  incr memory_outside $outer
+  puts [format "memory clock %s: on %s, %.2f of the range from its middle%s" $name [$best getName] \
+    $best_spread [expr {$outer ? ", in the outer quarter" : ""}]]
 }
+timing_update
+
 join_regions
 detailed_placement
 foreach inst $balance_cells {
