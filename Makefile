@@ -138,8 +138,10 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# whole sign-off: the command on the routed design, then the project's own checks
-SIGNOFF_STEPS := signoff-run scan-flush reset-known floorplan-check clock-report-final gds-check
+# whole sign-off: the layout and its views, the command on the routed design, then the project's own
+# checks; the views come first, since the command proves the committed ones equal to them
+SIGNOFF_STEPS := rc-check views signoff-run final-timing clock-report-final scan-flush reset-known floorplan-check \
+  gds-check clock-report-case clock-report-enable-case route-overflow-case model-check-views-case
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(BUILD)/signoff_summary.txt)

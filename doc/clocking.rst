@@ -79,7 +79,8 @@ the sequencer placed beside the gate cluster it loses the difference between
 leaf and trunk latency, about 1.9 ns, and keeps about 5.5 ns of the period.
 
 Insertion is budgeted as follows, against the specification's 3.0 ns at every
-sink, SRAM clock pins included.
+sink, SRAM clock pins included. The layout aims at 2.75 ns at most, so that
+later metal changes keep at least 0.25 ns of the limit.
 
 .. list-table::
    :header-rows: 1
@@ -90,22 +91,69 @@ sink, SRAM clock pins included.
      - 0.6 ns
    * - gate
      - 0.3 ns
-   * - regional tree
+   * - regional spine and tree
      - 1.6 ns at most
    * - total
      - about 2.5 ns
 
 The trunk nets are held to TopMetal1 by a per-net layer rule in the routing
-stage. On the layout of the last sign-off run the gates' clock pins see the
-clock at 0.42 ns at the slow corner, and the regional trees take about 2.2 ns
-more, so the insertion is 2.93 ns at the latest sink.
+stage.
 
-The tree under each gate balances the region's SRAM clock pins with its
-registers. Skew is held to 0.6 ns over all clk_dsp sinks, and the three gates'
-clock pins to within 150 ps of each other. At least 80% of the clk_dsp
-registers lie behind a regional gate; the plan puts about 13% in the ungated
-tree. The settings shadows are ungated because a region can be closed at the
-boundary where they load.
+Regional spines
+---------------
+
+Stock trees under the gates took about 2.2 ns, because a region spans the
+whole width of its band and the ungated registers lie at both ends of the die
+(FIFO read side in the north, symbol FIFO and register-side logic in the south).
+Each gate therefore drives a spine, and so does the ungated root. A spine is a
+sg13g2_buf_16 beside the gate that drives one net, laid on Metal5 east-west and
+on TopMetal1 north-south with double width and spacing, to sg13g2_buf_16 taps.
+The taps stand at the centres of groups of about 150 of the root's sinks, found
+by k-means on the sink locations with distance in y counted three times, so
+that groups follow the bands. A group taller than 250 um or wider than 700 um
+in half perimeter is split in two until none is, so the few enable registers
+beside the gates, and the few sinks across a strip, get a tap of their own
+instead of stretching a tree over a macro. The cells' fanout limit of 8 holds
+on the spine too, so a spine of more taps gets a driver for each run of eight
+taps from west to east. The tree builder works only
+below the taps.
+
+The tree builder balances no tap net against another, so the stage delays the
+early taps to the latest of their spine with sg13g2_buf_4 cells, and then the
+roots (three gates and the ungated root) to the latest of them.
+
+SRAM clock pins
+---------------
+
+Each SRAM clock pin must lie within the arrival range of its region's
+registers at both corners. The pins leave the regional nets while the trees
+are built. Afterwards each pin joins a leaf net of its own region, within
+150 um of the pin and under the fanout limit, whose registers arrive nearest
+the middle of the region's range at both corners. The pin then arrives with
+those registers: on the routed layout within a picosecond of them. The leaf
+nets' arrivals are read on a global route of the whole design, because the
+placement estimate misses a single leaf net by up to about 100 ps at the slow
+corner. The stage lists a pin whose leaf net lies in the outer quarter of the
+range. The clock report judges the rule on the routed layout with sign-off's
+parasitics.
+
+Parasitics in the flow
+----------------------
+
+The flow times its trees and repairs with wire and via values derived from the
+kit's technology LEF and from the extraction rules that sign-off reads
+(flow/rc.tcl, written by scripts/derive_rc.py). Its extraction after routing is
+made as sign-off's is: the kit's rules at nominal, the LEF's cut resistance
+(20 ohm for Via1 to Via4, 4 ohm for TopVia1), and capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one. The kit platform's RC script, which
+gives Via1 to Via4 2 ohm a cut, had made the flow read 0.57 ns less clk_dsp
+insertion than sign-off at the slow corner.
+
+Skew is held to 0.6 ns over all clk_dsp sinks, and the three gates' clock pins
+to within 150 ps of each other. At least 80% of the clk_dsp registers lie
+behind a regional gate; the plan puts about 13% in the ungated tree. The
+settings shadows are ungated because a region can be closed at the boundary
+where they load.
 
 clk_rec
 -------

@@ -94,15 +94,32 @@ the three regional gates and their enable registers. The whole sequencer
 was fenced there at first, which overflowed the global route in the gaps by
 12,000 tracks; only the enable registers need to sit beside the gates.
 
+The pocket's fence starts 15 um above u_ref's halo. Buffers that later steps
+add for the pocket's clock, scan-enable and tie nets join no fence, and with
+the fence down to the halo the nearest free rows lay under u_ref's pin row:
+their wires crossed the memory on TopMetal1 and dropped among its 344 Metal2
+pin wires, which left 3 tracks of global-route overflow there. The strip now
+holds those buffers north of the memory. The fe_ and sym_ pins are spread in
+bit order over their stretch of edge, since the pin placer had packed the 37
+fe_ pins into 52 um and their wires ran along the edge. Placement fills half
+of the free area at most (0.6 packed the update channel's corners beside the
+residual gaps, where the global route overflowed), and read registers that
+global placement pushed across their memory go back beside it before
+legalization.
+
 Layers
 ------
 
-Signals use Metal2 to TopMetal1. The recording bus runs east-west on Metal5
+Signals use Metal2 to TopMetal1. The global route holds back 65% of the
+Metal2 tracks, 50% of Metal3 and 15% of Metal4 and Metal5 to shorten detailed
+routing, and none of TopMetal1, whose gcell holds three tracks so that any
+cut takes a whole one. The routing stage judges that route and stops on any
+overflow. The recording bus runs east-west on Metal5
 over the lower residual strip between the macro straps, where it takes 96%
 of the Metal5 use, and the residual read and write traffic stays on Metal2 to
-Metal4 in the update channel. The clk_dsp trunk runs on TopMetal1 by a per-net
-layer rule; the other clock nets are limited to Metal5 and TopMetal1 above
-their first level. No signal or supply uses TopMetal2.
+Metal4 in the update channel. The clk_dsp trunk runs on TopMetal1 and the regional spines on Metal5 and
+TopMetal1 by per-net layer rules; the other clock nets are limited to Metal5
+and TopMetal1 above their first level. No signal or supply uses TopMetal2.
 
 Power grid
 ----------

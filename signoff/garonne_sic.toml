@@ -93,3 +93,11 @@ fails = "bench:run/test=settings"
 [[fault]]
 patch = "tests/faults/boundary_after_set_only.patch"
 fails = "bench:run/test=registers"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/garonne_sic/views/*.lib"
+
+[[rebuilt]]
+committed = "views/garonne_sic.lef"
+built = "build/garonne_sic/views/garonne_sic.lef"
