@@ -1,81 +1,241 @@
 Integration
 ===========
 
-This section is for the team that places garonne_sic in the modem chip.
+garonne_sic is handed to the modem chip as a hard block, a routed layout with
+its abstract, timing models, netlists, parasitics and constraints. It has one
+supply pair, four unrelated clocks, a forwarded clock for the recording bus,
+and eight scan chains. This section gives what the chip team needs to place,
+join, time and test it.
+
+Figures below were measured on the views that the current scripts write from
+the layout of run signoff-3 (commit bc012d7), and are renewed from the release
+run.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database:
+``make views`` writes every view from the routed database of the build
+folder (``BUILD``, build/garonne_sic by default) into ``BUILD/views``. Once
+the model check passes it copies the four timing models and the abstract into
+the committed folder views/, where each file states in its first line that
+``make views`` generated it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file in BUILD/views
+     - committed
    * - layout
-     - build/garonne_sic/final/garonne_sic.gds
+     - garonne_sic.gds
+     -
    * - abstract
-     - build/garonne_sic/views/garonne_sic.lef
+     - garonne_sic.lef
+     - views/garonne_sic.lef
    * - timing models
-     - build/garonne_sic/views/garonne_sic_MODE_CORNER.lib, for func and
-       shift at the slow and fast corners
-   * - netlist
-     - build/garonne_sic/final/garonne_sic.v
+     - garonne_sic_MODE_CORNER.lib, MODE func or shift, CORNER slow or fast
+     - views/garonne_sic_MODE_CORNER.lib
+   * - logical netlist, for gate-level simulation and equivalence
+     - garonne_sic.v, without fill cells, antenna diodes or supplies
+     -
+   * - physical netlist, for the chip's layout versus schematic
+     - garonne_sic_physical.v, every cell with its VDD and VSS
+     -
    * - parasitics
-     - build/garonne_sic/views/garonne_sic_CORNER.spef
+     - garonne_sic_slow.spef, garonne_sic_fast.spef
+     -
    * - constraints
-     - constraints/func.sdc, constraints/shift.sdc
+     - garonne_sic_func.sdc, garonne_sic_shift.sdc, copies of constraints/
+     -
 
-Each timing model is written in a session with only its own corner loaded,
-from constraints without driving cells, so that the fast model carries fast
-clock-to-output delays.
+.. list-table::
+   :header-rows: 1
 
-Supplies
+   * - corner
+     - cells
+     - memories
+     - wires
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - capacitance x 1.12, resistance nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C (the kit's nearest view)
+     - capacitance x 0.88, resistance nominal
+
+Both SPEF files come from one extraction with the kit's rules and the LEF's
+cut resistances, the corner scale being carried by the file's capacitance
+unit. This is how sign-off extracts, and on the signoff-3 layout the two files
+equal the sign-off's own line for line, but for the date.
+
+The SDC files count port budgets from the mean clock arrival at the block's
+registers through the helper that they source from the sign-off installation
+(/opt/signoff/sdc.tcl). Timing the block flat elsewhere needs that helper or
+the reference pins that it picks.
+
+Timing models
+-------------
+
+Each model is written in a session with only its own corner loaded, so a fast
+model carries fast clock-to-output times, and from constraints without
+driving cells, which the model would otherwise count into every arc. Early
+and late arcs are given apart and without derating. The chip applies its own
+derates to the model as to any cell. The block is signed off with 5% on cells
+and nets.
+
+``make model-check-views`` (part of ``make views``) reads each model as the
+one cell of a wrapper, applies the mode's constraints less the driving cells,
+and compares the worst setup and hold slack of each port group with flat
+timing of the routed block on the same SPEF. A model has no register clock
+pins, so the budgets in the wrapper count from the arrival of the register
+that the flat session takes as reference. A difference over 10 ps fails, as
+does a group with no timed path on either side. ``make
+model-check-views-case`` shows the check failing on a model whose one arc is
+damaged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - largest difference, 18 group checks
+     - credit the model cannot give on rec_out
+   * - func slow
+     - 1.9 ps
+     - 144 ps
+   * - func fast
+     - 0.7 ps
+     - 75 ps
+   * - shift slow
+     - 1.9 ps
+     - 144 ps
+   * - shift fast
+     - 0.7 ps
+     - 75 ps
+
+rec_out and rec_clk_out share the clk_rec trunk inside the block. Flat timing
+removes the early-late spread of that shared path from the rec_out checks,
+and a one-cell model cannot, so the models read rec_out setup and hold slack
+lower than flat timing by the credit above. The check compares the model with
+flat timing taken without that credit, and reports the credit beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival at the registers, slow / fast
+     - model's clock tree paths, slow
+     - model's clock tree paths, fast
+   * - clk_dsp
+     - 2.552 / 1.057 ns
+     - 2.412 to 2.732 ns
+     - 0.986 to 1.134 ns
+   * - clk_fe
+     - 0.898 / 0.378 ns
+     - 0.852 to 0.935 ns
+     - 0.355 to 0.396 ns
+   * - clk_reg
+     - 0.497 / 0.208 ns
+     - 0.478 to 0.519 ns
+     - 0.197 to 0.219 ns
+   * - clk_rec
+     - 1.813 / 0.823 ns
+     - 1.750 to 1.850 ns
+     - 0.791 to 0.841 ns
+
+The clock tree paths are the models' min and max clock tree arcs at zero input
+slew. A chip that balances its own registers against the block's should aim
+them at the mean arrival.
+
+Abstract
 --------
 
+The abstract is a CLASS BLOCK macro of 2,619.36 by 1,648.08 um with its origin
+at the lower left corner. It blocks Metal1 to TopMetal1 over the whole die,
+less each pin shape grown by one track pitch of its layer, so that a router
+can reach the pins on their own layer. TopMetal2 is left free. The pins carry
+the antenna areas that the layout tool writes into the abstract.
+
+Supplies and grid
+-----------------
+
 VDD and VSS are the block's only supplies. Their pins are the TopMetal1
-straps, which run north to south over the whole block. The chip grid joins
-them from TopMetal2, which the block leaves free. The SRAM array supply
-(VDDARRAY!) is joined to VDD inside the block. The specification's static
-drop limit of 3% per rail applies to the block alone; a chip grid that adds
-its own drop must share the limit out between the levels.
+straps, 4 um wide, which run north to south over the whole height of the
+block. There are 43 of each, a VDD and VSS pair every 60.48 um, with the
+first VSS strap at x = 23.20 um and the first VDD strap at x = 53.44 um. The
+chip grid joins them from TopMetal2 with TopVia2 cuts onto the straps. The
+SRAM array supply (VDDARRAY!) is joined to VDD inside the block.
+
+The specification's static drop limit of 3% per rail (36 mV at the typical
+1.2 V) covers the drop from the chip's supply to every cell, so it is shared
+between the chip's grid and the block's. With its TopMetal1 straps held at the
+supply, the block's own drop at the specification's workload is 1.14 mV
+(0.095%) on VDD and 0.88 mV (0.074%) on VSS, by the sign-off's static analysis
+of the signoff-3 layout. The chip's grid may therefore drop up to 34.8 mV to
+the block's straps. The release run renews these figures.
 
 Pins
 ----
+
+Every signal pin sits on the die edge, 0.72 um deep. Neighbouring pins stand
+1.44 um apart on Metal2 and 1.26 um apart on Metal3.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
-   * - north, centre
-     - fe_valid, fe_data, clk_fe, rst_fe_n
-   * - south, west of centre
-     - sym_valid, sym_data, sym_ready, rst_dsp_n; clk_dsp at the centre
-   * - south, east of centre
-     - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata, clk_reg,
-       rst_reg_n, then scan_en, scan_in, scan_out
-   * - west, at the lower residual strip
-     - rec_in, clk_rec, rst_rec_n
-   * - east, at the lower residual strip
-     - rec_out, rec_clk_out, each rec_out bit mirrored to its rec_in bit
-
-Signal pins are on Metal2 (north and south) and Metal3 (west and east).
+     - layer
+     - pins, in order
+     - span along the edge
+   * - north
+     - Metal2
+     - clk_fe, fe_data, fe_valid, rst_fe_n
+     - x = 1,060.3 to 1,115.0 um
+   * - south
+     - Metal2
+     - sym_data, sym_ready, sym_valid, rst_dsp_n, clk_dsp (at the centre,
+       x = 1,309.68 um), the register port with clk_reg and rst_reg_n,
+       scan_en, scan_in, scan_out
+     - x = 1,100.6 to 1,809.1 um
+   * - west
+     - Metal3
+     - rec_in, with rst_rec_n and clk_rec in the middle of the row
+     - y = 368.3 to 566.2 um
+   * - east
+     - Metal3
+     - rec_out, with rec_clk_out in the middle of the row, rec_out[i] at the
+       height of rec_in[i]
+     - y = 368.3 to 566.2 um
+   * - whole block
+     - TopMetal1
+     - VDD, VSS straps
+     -
 
 Clocks and timing
 -----------------
 
-clk_dsp, clk_fe, clk_reg and clk_rec must be treated as asynchronous to each
-other. Inside the block every crossing is synchronized, so the chip needs no
-exception beyond declaring them unrelated. rec_out must be captured with
-rec_clk_out, not with the chip's own copy of clk_rec: the bus is two clk_rec
-cycles long from rec_in to the register that rec_clk_out clocks downstream.
+clk_dsp, clk_fe, clk_reg and clk_rec are unrelated, and the chip declares them
+as asynchronous groups. Every crossing between them is synchronized inside the
+block, so the chip needs no other exception at the block's ports.
 
-The port budgets of the interface specification assume the drivers and
-loads given there. In scan shift the chip drives scan_en to 1 and every clock
-at 40 ns; scan_in[7:0] and scan_out[7:0] are the chains listed in the
-specification's Modes section, clocked as follows.
+rec_clk_out is clk_rec, forwarded from the east stage's branch of the clk_rec
+tree. The chip declares it as a clock generated from the block's clk_rec pin
+(divide by 1) on the block's rec_clk_out pin, and captures rec_out with it,
+not with its own copy of clk_rec. A word sampled from rec_in at clk_rec edge t
+appears on rec_out after edge t + 1 and is captured downstream at the next
+rec_clk_out edge, so the bus through the block is exactly two clk_rec cycles
+long (Interface, section Recording bus).
+
+The port budgets, drivers and loads that the block meets are those of the
+interface specification (Interface, section Ports). They count from the mean
+clock arrival at the block's registers, given above.
+
+Scan
+----
+
+In shift every clock runs at 40 ns (25 MHz) and scan_en is 1, which also
+holds the three regional clock gates open. No chain crosses a clock or a
+regional gate.
 
 .. list-table::
    :header-rows: 1
@@ -83,31 +243,90 @@ specification's Modes section, clocked as follows.
    * - chain
      - clock
      - region
-   * - 0, 1
+     - registers
+   * - 0
      - clk_dsp
      - filter
+     - 815
+   * - 1
+     - clk_dsp
+     - filter
+     - 816
    * - 2
      - clk_dsp
      - update
+     - 1,448
    * - 3
      - clk_dsp
      - equalizer
+     - 923
    * - 4
      - clk_dsp
      - ungated
+     - 837
    * - 5
      - clk_fe
      -
+     - 630
    * - 6
      - clk_reg
      -
+     - 273
    * - 7
      - clk_rec
      -
+     - 274
+
+The longest chain takes 1,448 shift cycles, 57.9 us at 25 MHz, to load. The
+switching of scan_en is timed in neither mode, since the constraints hold it
+at 0 in func and at 1 in shift. The tester must therefore change scan_en only
+while the block's clocks are stopped.
 
 Resets
 ------
 
-The four resets are asynchronous and active low. The interface
-specification gives their minimum lengths. They may come in any order, and
-each domain can be reset alone while the others run.
+The four resets are asynchronous and active low, and each is released through
+a synchronizer in its own clock. They may come in any order, and each domain
+can be reset alone while the others run. Their minimum low times are those of
+the interface specification (Interface, section Resets), that is 500 ns for
+rst_dsp_n and rst_fe_n, 250 ns for rst_reg_n and 50 ns for rst_rec_n, and at
+least 500 ns for every reset at power-up with all clocks running.
+
+Memories
+--------
+
+The ten SRAM macros stand behind wrappers that tie every BIST input (A_BIST_*
+and B_BIST_*) inactive and A_DLY and B_DLY to 1. The macros are on no scan
+chain, and the block brings out no path to their arrays. Scan tests the
+registers that feed and sample them, but not the arrays, so the chip must test
+the memories functionally, by sending known sample sets with
+CONTROL.out_residual = 1 and comparing the residuals with the bit-exact
+reference model. Direct array test would need the BIST ports brought out,
+which is an RTL change.
+
+Keep-out
+--------
+
+The chip places nothing on Metal1 to TopMetal1 over the block, as the abstract
+states. TopMetal2 over the block is free for the chip's grid and signals. The
+block's own cells stop 10.08 um (east and west) and 11.34 um (north and south)
+inside its edge, but its pins and TopMetal1 straps reach the edge, so chip
+shapes other than the wires that join them keep the layer's minimum spacing
+from the outline. A placement halo of 10 um round the block keeps the chip's
+cells and rails clear of the pin rows, whose wires leave straight out on their
+own layer.
+
+Antennas
+--------
+
+The kit allows a gate 200 times its area in connected metal without a diode
+(Ant.b) and 20,000 times with one (Ant.e). The gates on an input port have
+0.11 um2 (141 inputs) or 0.18 um2 (77 inputs), so about 100 um of chip wiring
+on Metal3 would already break the first limit. The routing stage therefore
+places an sg13g2_antennanp beside the first gate of every input port before
+global routing, where the router joins the two on the lowest layers. That
+gives 225 diodes, one for each input but the eight unread reg_wdata[31:24].
+Every input is then protected whatever the chip's wire to it, without relying
+on the chip's router reading the abstract's antenna areas. Outputs are driven
+from the block's own buffers, and the chip's gates that they drive are the
+chip's to protect.
