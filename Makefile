@@ -169,7 +169,8 @@ exit $$status
 endef
 
 # continuous integration
-CI_STEPS := vectors-check model-check rtl-lint bench proofs proofs-case synth reset-known reset-known-case place \
+CI_STEPS := vectors-check model-check rtl-lint bench proofs proofs-case rc-check route-overflow-case synth \
+  reset-known reset-known-case place \
   floorplan-check floorplan-check-case scan-flush scan-flush-case equivalence early
 
 ci:
