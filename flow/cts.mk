@@ -46,7 +46,8 @@ clock-report-final: export CLOCK_REPORT_SPEF_FAST := $(SIGNOFF_PARASITICS)/fast_
 clock-report-final: $(FINAL_DEF)
 	$(call clock_report,$(FINAL_DEF),spef,$(FINAL_CLOCK_REPORT))
 
-# the report must fail on a tree whose filter gate was moved away from the trunk's end
+# the report must fail on a tree whose filter gate was moved away from the trunk's end, behind two
+# delay cells
 clock-report-case: $(CTS_DEF)
 	@mkdir -p $(CLOCK_CASE_DIR)
 	@CASE_DEF=$(CTS_DEF) CASE_OUT=$(CLOCK_CASE_DIR)/moved_gate.def \
@@ -58,7 +59,7 @@ clock-report-case: $(CTS_DEF)
 	  echo "clock-report-case: the report passed a moved gate"; exit 1; \
 	fi
 	@grep -qF "$$(cat $(CLOCK_CASE)/expected.txt)" $(CLOCK_CASE_DIR)/clock_report.txt || \
-	  { echo "clock-report-case: the report failed without naming the gate spread"; exit 1; }
+	  { echo "clock-report-case: the report failed without naming the gates at the trunk end"; exit 1; }
 	@echo "clock-report-case: the moved gate fails the report"
 
 # the report must fail on a tree whose filter gate enable carries a delay chain and whose equalizer gate
