@@ -168,3 +168,51 @@ insertion near 2 ns, against the specification's 2.7 ns, and skew under its
 rec_out is timed against rec_clk_out at its port. Because the forwarded clock
 leaves from the east stage's branch, hold at the downstream register needs the
 port arrival of rec_clk_out within about 0.35 ns of the east stage's clock.
+
+Measured arrivals
+-----------------
+
+runs/clock_report-release-1.txt is the clock report of the released layout
+(runs signoff-4 and release-1), read with the sign-off's parasitics, in both
+modes at the slow and fast corners. Shift gives the same arrivals as func,
+since the tree is the same and the gates are open in both. Late arrivals, ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - slow
+     - fast
+   * - trunk end (clk_dsp_trunk_2)
+     - 0.409
+     - 0.177
+   * - gates' clock pins
+     - 0.413 to 0.414
+     - 0.181 to 0.182
+   * - gated clocks
+     - 0.564 to 0.701
+     - 0.247 to 0.311
+   * - spine drivers
+     - 0.932 to 1.265
+     - 0.396 to 0.533
+   * - spine taps
+     - 1.223 to 1.660
+     - 0.565 to 0.794
+   * - clk_dsp registers and SRAM pins
+     - 2.046 to 2.316
+     - 0.903 to 1.068
+   * - clk_rec west stage, east stage
+     - 1.793 to 1.813, 1.833 to 1.854
+     - 0.828 to 0.838, 0.839 to 0.846
+   * - rec_clk_out port
+     - 1.754
+     - 0.799
+
+clk_dsp insertion is 2.316 ns, skew 0.270 ns, the gates' clock pins lie
+within 1 ps of each other, and 82.4% of the clk_dsp registers are gated.
+The filter gate's clocked output is later than the others (0.701 ns) because
+it drives its two spine drivers directly, where the other gates drive a single
+balance buffer, the first of three ahead of their spines. Every SRAM clock pin lies inside its region's register range, the
+nearest 11 ps from its end (u_res5 at the fast corner). The enable paths keep
+at least +5.868 ns of setup and +0.790 ns of hold. rec_clk_out leaves its
+port 84 ps before the east stage's mean arrival at the slow corner.

@@ -7,9 +7,8 @@ supply pair, four unrelated clocks, a forwarded clock for the recording bus,
 and eight scan chains. This section gives what the chip team needs to place,
 join, time and test it.
 
-Figures below were measured on the views that the current scripts write from
-the layout of run signoff-3 (commit bc012d7), and are renewed from the release
-run.
+Figures below were measured on release 1.0, the layout of commit c01d586
+(runs signoff-4 and release-1), unless a line names another run.
 
 Views
 -----
@@ -67,7 +66,7 @@ the committed folder views/, where each file states in its first line that
 Both SPEF files come from one extraction with the kit's rules and the LEF's
 cut resistances, the corner scale being carried by the file's capacitance
 unit. This is how sign-off extracts, and on the signoff-3 layout the two files
-equal the sign-off's own line for line, but for the date.
+equalled the sign-off's own line for line, but for the date.
 
 The SDC files count port budgets from the mean clock arrival at the block's
 registers through the helper that they source from the sign-off installation
@@ -101,17 +100,17 @@ damaged.
      - largest difference, 18 group checks
      - credit the model cannot give on rec_out
    * - func slow
-     - 1.9 ps
-     - 144 ps
+     - 1.5 ps
+     - 124 ps
    * - func fast
-     - 0.7 ps
-     - 75 ps
+     - 0.9 ps
+     - 59 ps
    * - shift slow
-     - 1.9 ps
-     - 144 ps
+     - 1.4 ps
+     - 124 ps
    * - shift fast
-     - 0.7 ps
-     - 75 ps
+     - 0.9 ps
+     - 59 ps
 
 rec_out and rec_clk_out share the clk_rec trunk inside the block. Flat timing
 removes the early-late spread of that shared path from the rec_out checks,
@@ -123,29 +122,31 @@ flat timing taken without that credit, and reports the credit beside.
    :header-rows: 1
 
    * - clock
-     - mean arrival at the registers, slow / fast
-     - model's clock tree paths, slow
-     - model's clock tree paths, fast
+     - mean arrival taken by the port budgets, slow / fast
+     - register arrivals, slow
+     - register arrivals, fast
    * - clk_dsp
-     - 2.552 / 1.057 ns
-     - 2.412 to 2.732 ns
-     - 0.986 to 1.134 ns
+     - 2.007 / 0.904 ns
+     - 2.046 to 2.316 ns
+     - 0.903 to 1.068 ns
    * - clk_fe
-     - 0.898 / 0.378 ns
-     - 0.852 to 0.935 ns
-     - 0.355 to 0.396 ns
+     - 0.788 / 0.334 ns
+     - 0.898 to 0.949 ns
+     - 0.363 to 0.393 ns
    * - clk_reg
-     - 0.497 / 0.208 ns
-     - 0.478 to 0.519 ns
-     - 0.197 to 0.219 ns
+     - 0.548 / 0.237 ns
+     - 0.684 to 0.702 ns
+     - 0.278 to 0.288 ns
    * - clk_rec
-     - 1.813 / 0.823 ns
-     - 1.750 to 1.850 ns
-     - 0.791 to 0.841 ns
+     - 1.673 / 0.776 ns
+     - 1.793 to 1.854 ns
+     - 0.828 to 0.846 ns
 
-The clock tree paths are the models' min and max clock tree arcs at zero input
-slew. A chip that balances its own registers against the block's should aim
-them at the mean arrival.
+The mean arrivals are those that the port budgets take in the model check's
+flat sessions, over the registers on port paths; the register arrivals are the
+clock report's late arrivals over all registers
+(runs/clock_report-release-1.txt). A chip that balances its own registers
+against the block's should aim them at the mean arrival.
 
 Abstract
 --------
@@ -169,10 +170,10 @@ SRAM array supply (VDDARRAY!) is joined to VDD inside the block.
 The specification's static drop limit of 3% per rail (36 mV at the typical
 1.2 V) covers the drop from the chip's supply to every cell, so it is shared
 between the chip's grid and the block's. With its TopMetal1 straps held at the
-supply, the block's own drop at the specification's workload is 1.14 mV
-(0.095%) on VDD and 0.88 mV (0.074%) on VSS, by the sign-off's static analysis
-of the signoff-3 layout. The chip's grid may therefore drop up to 34.8 mV to
-the block's straps. The release run renews these figures.
+supply, the block's own drop at the specification's workload is 1.31 mV
+(0.11%) on VDD and 1.15 mV (0.10%) on VSS, by the sign-off's static analysis
+of the released layout (run release-1). The chip's grid may therefore drop up
+to 34.6 mV to the block's straps.
 
 Pins
 ----

@@ -2,6 +2,8 @@ Runs
 ====
 
 Slack is in ns, in func: setup at the slow corner, hold at the fast corner.
+Records without a row (parasitics-1, spines-1, route-1) are trials of single
+stages on builds outside a sign-off run.
 Overflow is global-route overflow in tracks with the flow's layer
 adjustments, and on the full tracks where the run judged both. Area is the
 cell area without fill.
@@ -79,3 +81,23 @@ cell area without fill.
      - 0
      - 0.849
      - signoff-3.rst
+   * - signoff-4
+     - c01d586
+     - sign-off from an empty build folder, PASS; project checks PASS but one case
+     - +0.623
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 0.876
+     - signoff-4.rst
+   * - release-1
+     - c01d586
+     - release, PASS; project checks PASS
+     - +0.623
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 0.876
+     - release-1.rst
