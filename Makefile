@@ -122,6 +122,7 @@ include flow/flow.mk
 include flow/cts.mk
 include flow/route.mk
 include tools/sim.mk
+include eco/eco.mk
 
 # equivalence of the placed and stitched netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
