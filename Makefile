@@ -141,11 +141,25 @@ early: $(PLACED_DEF)
 
 # whole sign-off: the layout and its views, the command on the routed design, then the project's own
 # checks; the views come first, since the command proves the committed ones equal to them
-SIGNOFF_STEPS := rc-check views signoff-run final-timing clock-report-final scan-flush reset-known floorplan-check \
-  gds-check clock-report-case clock-report-enable-case route-overflow-case model-check-views-case
+SIGNOFF_STEPS := rc-check views signoff-run final-timing clock-report-final scan-flush-routed scan-flush-routed-case \
+  reset-known-routed reset-known-routed-case floorplan-check gds-check clock-report-case clock-report-enable-case \
+  route-overflow-case model-check-views-case
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(BUILD)/signoff_summary.txt)
+
+# the scan flush and the reset check on the routed netlist that is handed off, which has the trees, the
+# SRAM hold delay cells, the repair buffers on scan paths and the antenna diodes; routing keeps the
+# chains that placement stitched, so their table is the placed one
+ROUTED_CHECK_DIR := $(BUILD)/final/checks
+.PHONY: scan-flush-routed scan-flush-routed-case reset-known-routed reset-known-routed-case
+scan-flush-routed scan-flush-routed-case: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory $(subst -routed,,$@) SCAN_FLUSH_NETLIST=$(FINAL_NETLIST) SCAN_FLUSH_CHAINS=$(SCAN_CHAINS) \
+	  SCAN_FLUSH_DIR=$(ROUTED_CHECK_DIR)/scan_flush
+
+reset-known-routed reset-known-routed-case: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory $(subst -routed,,$@) RESET_KNOWN_NETLIST=$(FINAL_NETLIST) \
+	  RESET_KNOWN_DIR=$(ROUTED_CHECK_DIR)/reset_known
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=

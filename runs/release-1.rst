@@ -33,3 +33,35 @@ floorplan check, GDS check and the cases of the clock, route and model checks)
 passed on the same layout; runs/clock_report-release-1.txt is the clock
 report. The kit's extra DRC rules, which the release run leaves out at this
 size, ran clean in signoff-4.
+
+Checks of the routed netlist
+----------------------------
+
+The scan flush and the reset check had simulated the placed and the
+synthesized netlist, not the routed one that is handed off. ``make signoff``
+now runs both on build/garonne_sic/final/garonne_sic.v, with the chain table
+that placement stitched (routing keeps the chains), and runs each check's
+faulty case on that netlist too. They were run on the release layout rebuilt
+from a clean checkout of commit d86ffd5, whose build matches the content
+stamps of every stage.
+
+::
+
+  scan flush: 8 passed, 0 failed                    (routed netlist)
+  the check failed as expected: chain 2: FAILED;chain 3: FAILED;scan flush: 6 passed, 2 failed
+  reset known: 9003 samples, 100 register reads, 2384 errors
+  FATAL: tests/reset_known/reset_known_tb.sv:341: outputs unknown after reset
+  the check failed as expected: sym_valid is x       (reset case, routed netlist)
+
+The reset check fails on the routed netlist. Every one of its 2,384 errors
+is on scan_out: bits 0, 1 and 3 are unknown in functional mode after each
+reset (``scan_out is 0000x0xx``). Chains 0, 1 and 3 end on datapath
+registers without a reset (reference_sample[12], g_mac[0].u_lane.b_im[4] and
+u_eq_region.residual_data[18]), and the stitched netlist drives scan_out
+straight from the last register of each chain, where the RTL ties scan_out
+low. With the scan_out test taken out of a scratch copy of the bench, the
+same netlist gives 0 errors, so no other output is unknown.
+
+Release 1.0 is therefore not signed off by the project's checks: the miss is
+listed in signoff/pending. Release 1.1 gates each scan_out with scan_en, so
+that in functional mode scan_out is 0 as in the RTL.
