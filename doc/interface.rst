@@ -4,6 +4,11 @@ Interface
 garonne_sic has four clock domains and five interfaces. Every port is a plain
 scalar or vector, and every data port is registered close to its pin.
 
+This specification covers releases 1.0 and 1.1. Release 1.1 adds a counter
+clear and a version register (see Counter clear) and keeps the ports, timing
+budgets and every other behaviour of release 1.0. It is made as a change on
+the release 1.0 layout.
+
 Ports
 -----
 
@@ -186,16 +191,17 @@ running.
      - what it clears
    * - rst_dsp_n
      - 500 ns
-     - canceller, equalizer region, symbol FIFO, status counters, settings
-       shadows, FIFO read side, and through synchronizers the FIFO write side
-       and the register side of the settings handshake
+     - canceller, equalizer region, symbol FIFO, status counters and
+       STATUS.clears, settings shadows, FIFO read side, and through
+       synchronizers the FIFO write side and the register side of the
+       settings handshake
    * - rst_fe_n
      - 500 ns
      - FIFO write side, and through a synchronizer the FIFO read side
    * - rst_reg_n
      - 250 ns
-     - register file, status snapshot, and through a synchronizer the clk_dsp
-       side of the settings handshake
+     - register file, clear requests, CLEARED registers, status snapshot, and
+       through a synchronizer the clk_dsp side of the settings handshake
    * - rst_rec_n
      - 50 ns
      - the recording bus output mask
@@ -280,7 +286,8 @@ The register port is a four-phase handshake on clk_reg:
    next request may then begin.
 
 Every address is acknowledged. Writes to read-only or unused addresses have no
-effect, and reads of unused addresses return 0.
+effect and do not set STATUS.pending, and reads of unused addresses return 0.
+The last column gives the release that introduced each register.
 
 .. list-table::
    :header-rows: 1
@@ -291,12 +298,14 @@ effect, and reads of unused addresses return 0.
      - bits
      - reset
      - function
+     - release
    * - 0x00
      - ID
      - RO
      - [31:0]
      - 0x00534943
      - block identifier
+     - 1.0
    * - 0x01
      - CONTROL
      - RW
@@ -304,6 +313,7 @@ effect, and reads of unused addresses return 0.
      - 0x7
      - subtract the estimate; adapt the canceller taps; adapt the equalizer;
        send residuals in place of symbols
+     - 1.0
    * - 0x02
      - DCD
      - RW
@@ -312,55 +322,111 @@ effect, and reads of unused addresses return 0.
      - updates per group and sample (0 stops updates); forgetting factor
        1 - 2^-lambda_shift; largest step 2^step_exp tap LSBs; step search
        depth Mb
+     - 1.0
    * - 0x03
      - LAG_FLOOR
      - RW
      - [15:0]
      - 0x0010
      - no tap update while lag 0 (real part) is below this value
+     - 1.0
    * - 0x04
      - RATE
      - RW
      - [23:0]
      - 0
      - resampler rate offset, two's complement, 2^-24 of the input rate
+     - 1.0
    * - 0x05
      - EQ
      - RW
      - [3:0] eq_mu_shift
      - 0x7
      - equalizer LMS step 2^-eq_mu_shift
+     - 1.0
+   * - 0x06
+     - CLEAR
+     - WO, reads 0
+     - [0] SETS, [1] DROPPED_SETS, [2] DROPPED_SYMBOLS, [3] CYCLES.largest
+     - 0
+     - a 1 requests a clear of that counter
+     - 1.1
    * - 0x10
      - SETS
      - RO
      - [15:0]
      - 0
      - processed sample sets, saturating
+     - 1.0
    * - 0x11
      - DROPPED_SETS
      - RO
      - [15:0]
      - 0
      - discarded partial sets, saturating
+     - 1.0
    * - 0x12
      - DROPPED_SYMBOLS
      - RO
      - [15:0]
      - 0
      - output words lost at a full symbol FIFO, saturating
+     - 1.0
    * - 0x13
      - CYCLES
      - RO
      - [12:0] last, [28:16] largest
      - 0
      - clk_dsp cycles from a complete set to its last tap write
+     - 1.0
    * - 0x14
      - STATUS
      - RO
-     - [0] clear_done, [1] pending
+     - [0] clear_done, [1] pending, [3:2] clears
      - 0
      - memories cleared and settings loaded; a write not yet carried to
-       clk_dsp
+       clk_dsp; loads that cleared a counter, modulo 4
+     - 1.0, clears 1.1
+   * - 0x15
+     - VERSION
+     - RO
+     - [15:8] major, [7:0] minor
+     - 0x0101
+     - release of the block
+     - 1.1
+   * - 0x18
+     - SETS_CLEARED
+     - RO
+     - [15:0]
+     - 0
+     - SETS before its last clear
+     - 1.1
+   * - 0x19
+     - DROPPED_SETS_CLEARED
+     - RO
+     - [15:0]
+     - 0
+     - DROPPED_SETS before its last clear
+     - 1.1
+   * - 0x1A
+     - DROPPED_SYMBOLS_CLEARED
+     - RO
+     - [15:0]
+     - 0
+     - DROPPED_SYMBOLS before its last clear
+     - 1.1
+   * - 0x1B
+     - CYCLES_CLEARED
+     - RO
+     - [28:16] largest
+     - 0
+     - CYCLES.largest before its last clear
+     - 1.1
+
+STATUS.clears is counted on clk_dsp and only rst_dsp_n resets it. Like every
+status field it is read from the snapshot of the last transfer. In release
+1.0 the addresses 0x06, 0x15 and 0x18 to 0x1B are unused and STATUS[3:2]
+reads 0. VERSION therefore reads 0 in release 1.0 and 0x0101 in release 1.1.
 
 The exact arithmetic of each field is given in the specification.
 
@@ -371,7 +437,8 @@ The register file lives on clk_reg. The canceller and equalizer use shadow
 copies on clk_dsp, which are loaded by a handshake that runs continuously.
 The clk_reg side offers the whole register set and waits; the clk_dsp side
 loads it at the next boundary and returns a status snapshot taken in the same
-cycle. A boundary is any clk_dsp cycle in which no sample set is being
+cycle. In release 1.1 the offer also carries the clear requests (see Counter
+clear). A boundary is any clk_dsp cycle in which no sample set is being
 processed, the memories are not being cleared and the equalizer region is
 idle. Settings and status therefore move even when no complete set arrives.
 
@@ -401,7 +468,152 @@ idle. Settings and status therefore move even when no complete set arrives.
        shadows equal the register file again after the next transfer
    * - a status read
      - returns the snapshot of the last transfer, never a counter in motion;
-       counters never appear to decrease except after a reset
+       counters never appear to decrease except after a reset or a clear
+
+Counter clear
+-------------
+
+From release 1.1 the host can clear SETS, DROPPED_SETS, DROPPED_SYMBOLS and
+CYCLES.largest without a reset and read the count that each clear removed.
+The clear is carried by the settings transfer, acts at a boundary and returns
+the counts that it removed in the transfer's snapshot.
+
+A write to CLEAR sets a request bit on clk_reg for each 1 in reg_wdata[3:0].
+Like any write to a writable register it sets STATUS.pending, so a write of 0
+sets STATUS.pending and clears nothing. The request bits are copied into the
+offered register set when a transfer starts and are then reset. A CLEAR write
+in the clk_reg cycle in which a transfer starts sets them again at once, and
+its bits go with the next transfer.
+
+On clk_dsp the request bits of a transfer act only in its load cycle, the
+clk_dsp cycle in which the offer is loaded, as clear strobes. Every counter
+whose bit is 1 is cleared at the load edge, and STATUS.clears advances by one
+if any bit is 1. The snapshot is taken at the
+same edge, so it holds the counts and STATUS.clears as they were before the
+clear. A DROPPED_SETS or DROPPED_SYMBOLS event in the load cycle is counted
+after the clear, and that counter reads 1. SETS and CYCLES.largest never
+change in a load cycle, because no set ends at a boundary (Pass schedule,
+section Boundary). A saturated counter is cleared like any other. CYCLES.last
+is not cleared.
+
+A transfer completes when its snapshot reaches clk_reg and becomes the status
+that the host reads. When a transfer that carried a clear completes, the
+fields of its snapshot whose request bit was 1 are copied into the matching
+CLEARED registers. Other fields and later transfers leave the CLEARED
+registers as they are.
+
+With the canceller at a boundary and the clocks at their specified periods,
+transfers run back to back, one every five clk_reg cycles. The clk_dsp side
+loads within the first clk_reg cycle after the start edge, and the transfer
+completes at the fourth clk_reg edge after its start. The next transfer
+starts at the edge after that. Counted from the clk_reg edge A at which reg_ack
+rises for the CLEAR write, the clear proceeds as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_reg edge
+     - event
+   * - A + 1
+     - STATUS.pending is 1
+   * - S, from A + 1 to A + 5
+     - the transfer that carries the clear starts, at A + 5 when a transfer
+       also started at edge A
+   * - S + 4
+     - that transfer completes, the CLEARED registers are written, and
+       STATUS.pending returns to 0 unless a later write is waiting
+   * - S + 9
+     - the next transfer completes, and STATUS.clears shows the advance
+
+When the canceller is processing a set, a load waits for the next boundary,
+and the starts and completions that follow move by the same time.
+
+The host clears counters as follows:
+
+1. it reads STATUS and keeps STATUS.clears;
+2. it writes CLEAR with a 1 for each counter to be cleared;
+3. it reads STATUS until STATUS.pending is 0 and STATUS.clears has advanced
+   by one, modulo 4;
+4. it reads the CLEARED registers of the cleared counters.
+
+The next CLEAR must not be written before step 4, because the transfer that
+carries it overwrites the CLEARED registers. Writes to other registers during
+the sequence only delay the fall of STATUS.pending. For SETS, DROPPED_SETS
+and DROPPED_SYMBOLS, the sum of the CLEARED values read at the clears since
+the last rst_dsp_n, plus the counter's present value, equals the number of
+events since that reset. No event is lost or counted twice, until the counter
+saturates at 65,535. For CYCLES.largest, the largest of these values is the
+largest cycle count since the reset.
+
+rst_reg_n alone resets the request bits, the CLEARED registers and the status
+snapshot held on clk_reg. STATUS then reads 0 until the first transfer after
+the release completes, which STATUS.clear_done = 1 shows. A clear whose
+transfer has started when rst_reg_n falls may act or not, because the clk_dsp
+side can still load the offer, which has no reset, in the two or three
+clk_dsp cycles before the reset reaches it. The count in STATUS.clears, which
+only rst_dsp_n resets, tells the host which happened. If it has not advanced,
+the host writes CLEAR again and no event is lost. If it has, the counts that
+the clear removed are lost.
+
+rst_dsp_n alone resets the counters and STATUS.clears, and leaves the request
+bits and the CLEARED registers as they are. A clear whose transfer is
+abandoned by rst_dsp_n has its request bits returned, so the first transfer
+after the release carries it, as it carries a CLEAR written while the clk_dsp
+logic is in reset. That transfer loads while the sequencer waits after its
+memory clear, before any sample is read, so it writes 0 into the CLEARED
+registers of the cleared counters and STATUS.clears advances from 0 to 1.
+The reset reaches the clk_reg side two or three clk_reg cycles after
+rst_dsp_n falls, and a transfer that completes before then is not abandoned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a clear in ordinary operation
+     - the counters are cleared in the load cycle of the next transfer to
+       start, its completion copies their counts before the clear into the
+       CLEARED registers, and STATUS.clears advances at the completion of the
+       transfer after it
+   * - two CLEAR writes before one transfer
+     - the request bits are ORed together, one clear acts on every counter
+       named, and STATUS.clears advances by one
+   * - a CLEAR write in the clk_reg cycle in which a transfer starts
+     - carried by the next transfer, which starts five cycles later at a
+       boundary
+   * - a CLEAR write in the clk_reg cycle in which a transfer completes
+     - carried by the next transfer, which starts in the following cycle
+   * - a counter event in the load cycle
+     - DROPPED_SETS or DROPPED_SYMBOLS counts it after the clear and reads 1,
+       and the CLEARED register holds the count without it
+   * - a clear at saturation
+     - the CLEARED register reads 65,535, and the counter counts again from 0
+   * - a CLEAR write while the clk_dsp logic is in reset
+     - acknowledged, sets STATUS.pending, and carried by the first transfer
+       after the release
+   * - rst_reg_n before the transfer that carries the clear starts
+     - the request bits are reset, the clear never acts and STATUS.clears does
+       not advance
+   * - rst_reg_n after that transfer starts and before the clk_dsp side loads
+       it
+     - the clear may act or not, and STATUS.clears tells which
+   * - rst_reg_n after the load
+     - the clear has acted, and the CLEARED registers read 0 whether or not
+       the transfer has completed
+   * - rst_dsp_n before the transfer that carries the clear starts
+     - the request bits are kept, and the first transfer after the release
+       carries the clear
+   * - rst_dsp_n after that transfer starts and before the load
+     - the request bits are returned, and the first transfer after the
+       release carries the clear
+   * - rst_dsp_n after the load and before the transfer completes
+     - the clear has acted. If the transfer completes before the reset
+       reaches the clk_reg side, the CLEARED registers get the counts before
+       the clear. Otherwise the request bits are returned and the first
+       transfer after the release carries the clear again.
+   * - rst_dsp_n after the transfer completes
+     - the clear is complete, and the reset then returns the counters and
+       STATUS.clears to 0
 
 Recording bus
 -------------

@@ -355,7 +355,9 @@ comes five cycles after the last row is issued, so
      - 3,404
      - 3,948
 
-CYCLES.largest holds the largest value since reset. Both saturate at 8,191.
+CYCLES.largest holds the largest value since reset or, from release 1.1,
+since its last clear (Interface, section Counter clear). Both saturate at
+8,191.
 Six cycles after the set's last row is issued the pipeline is empty and the
 set is counted in SETS. The handoff that follows takes ten cycles when the
 equalizer region is idle. The largest count, 4,204 cycles, is within the
@@ -389,8 +391,9 @@ it at every clk_dsp edge.
 Reset
 -----
 
-rst_dsp_n returns the sequencer, the staging buffer, the counters and the
-canceller's control registers to their reset state. Memory contents survive a reset, so after rst_dsp_n the
+rst_dsp_n returns the sequencer, the staging buffer, the counters (with
+STATUS.clears from release 1.1) and the canceller's control registers to
+their reset state. Memory contents survive a reset, so after rst_dsp_n the
 sequencer writes zero to every word of u_ref, u_tap0, u_tap1 and u_res0 to
 u_res5 (512 cycles, with the filter and update regions open) and starts
 the equalizer region's clear of u_eqs at the same time. The clear takes
@@ -405,3 +408,8 @@ cycle it is taken to the end of its handoff), no clear is running and the
 equalizer region is idle. The settings transfer loads the shadows only at a
 boundary, so a set is processed with one set of values throughout. The
 boundary recurs even when no complete set arrives.
+
+The counter clears of release 1.1 act in the load cycle too. A set is counted
+in SETS and CYCLES in the last cycle of its drain, which is never a
+boundary, so a clear of SETS or CYCLES.largest never meets a set count in its
+own cycle.
