@@ -35,3 +35,4 @@ eco-vectors-check: $(ECO_DESIGN_JSON)
 # the copy's testbench with its coverage and mutants
 eco-bench: $(ECO_DESIGN_JSON)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench-eco1
+include flow/eco.mk
