@@ -140,13 +140,14 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # whole sign-off: the layout and its views, the command on the routed design, then the project's own
-# checks; the views come first, since the command proves the committed ones equal to them
+# checks; the views come first, since the command proves the committed ones equal to them.
 SIGNOFF_STEPS := rc-check views signoff-run final-timing clock-report-final scan-flush-routed scan-flush-routed-case \
   reset-known-routed reset-known-routed-case floorplan-check gds-check clock-report-case clock-report-enable-case \
   route-overflow-case model-check-views-case
 
+# release 1.0 first, then release 1.1, the ECO on its routed database (eco/eco.mk)
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS),$(BUILD)/signoff_summary.txt)
+	$(call run_steps,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS),build/signoff_summary.txt)
 
 # the scan flush and the reset check on the routed netlist that is handed off, which has the trees, the
 # SRAM hold delay cells, the repair buffers on scan paths and the antenna diodes; routing keeps the

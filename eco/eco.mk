@@ -36,3 +36,37 @@ eco-vectors-check: $(ECO_DESIGN_JSON)
 eco-bench: $(ECO_DESIGN_JSON)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench-eco1
 include flow/eco.mk
+
+# sign-off of release 1.1: its views, the command on the ECO layout, then the project's checks of
+# the clock targets, the chains, the reset, the floorplan and the GDS on that layout; the scan flush
+# and the reset check read the routed netlist and the chains that the ECO stage wrote
+ECO_CHECK_DIR := $(ECO_BUILD)/checks
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON) 2>/dev/null)
+ECO_SIGNOFF_PARASITICS := build/signoff/$(ECO_NAME)/parasitics
+ECO_SIGNOFF_STEPS := views-eco1 eco-signoff-run eco-timing eco-clock-report-final eco-scan-flush eco-scan-flush-case \
+  eco-reset-known eco-reset-known-case eco-floorplan-check eco-gds-check
+
+.PHONY: eco-signoff eco-signoff-run eco-clock-report-final eco-scan-flush eco-scan-flush-case eco-reset-known \
+  eco-reset-known-case eco-gds-check
+
+eco-signoff:
+	$(call run_steps,$(ECO_SIGNOFF_STEPS),$(ECO_BUILD)/signoff_summary.txt)
+
+eco-signoff-run: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+
+eco-clock-report-final: export CLOCK_REPORT_SPEF_SLOW := $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+eco-clock-report-final: export CLOCK_REPORT_SPEF_FAST := $(ECO_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+eco-clock-report-final: $(ECO_FINAL_DEF)
+	$(call clock_report,$(ECO_FINAL_DEF),spef,$(ECO_FINAL)/clock_report_signoff.txt)
+
+eco-scan-flush eco-scan-flush-case: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory $(subst eco-,,$@) SCAN_FLUSH_NETLIST=$(ECO_FINAL)/$(TOP).v SCAN_FLUSH_CHAINS=$(ECO_CHAINS) \
+	  SCAN_FLUSH_DIR=$(ECO_CHECK_DIR)/scan_flush
+
+eco-reset-known eco-reset-known-case: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory $(subst eco-,,$@) RESET_KNOWN_NETLIST=$(ECO_FINAL)/$(TOP).v \
+	  RESET_KNOWN_DIR=$(ECO_CHECK_DIR)/reset_known RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-gds-check: $(ECO_FINAL_GDS)
+	$(GDS_PYTHON) scripts/check_gds.py $(ECO_FINAL_GDS) $(TOP)
