@@ -13,11 +13,12 @@ Figures below were measured on release 1.0, the layout of commit c01d586
 Views
 -----
 
-``make views`` writes every view from the routed database of the build
-folder (``BUILD``, build/garonne_sic by default) into ``BUILD/views``. Once
-the model check passes it copies the four timing models and the abstract into
-the committed folder views/, where each file states in its first line that
-``make views`` generated it.
+``make views`` writes every view from the routed layout in the final/ folder
+of ``VIEW_SOURCE``, which is the build folder (build/garonne_sic by default),
+into ``VIEW_SOURCE/views``. Once the model check passes it copies the four
+timing models and the abstract into the committed folder views/, where each
+file states in its first line that ``make views`` generated it. The target
+fails unless both the model check and the constraints check pass.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,8 @@ the committed folder views/, where each file states in its first line that
      - garonne_sic_slow.spef, garonne_sic_fast.spef
      -
    * - constraints
-     - garonne_sic_func.sdc, garonne_sic_shift.sdc, copies of constraints/
+     - garonne_sic_func.sdc, garonne_sic_shift.sdc, stand-alone (section
+       Constraints)
      -
 
 .. list-table::
@@ -67,11 +69,6 @@ Both SPEF files come from one extraction with the kit's rules and the LEF's
 cut resistances, the corner scale being carried by the file's capacitance
 unit. This is how sign-off extracts, and on the signoff-3 layout the two files
 equalled the sign-off's own line for line, but for the date.
-
-The SDC files count port budgets from the mean clock arrival at the block's
-registers through the helper that they source from the sign-off installation
-(/opt/signoff/sdc.tcl). Timing the block flat elsewhere needs that helper or
-the reference pins that it picks.
 
 Timing models
 -------------
@@ -143,10 +140,114 @@ flat timing taken without that credit, and reports the credit beside.
      - 0.828 to 0.846 ns
 
 The mean arrivals are those that the port budgets take in the model check's
-flat sessions, over the registers on port paths; the register arrivals are the
-clock report's late arrivals over all registers
+flat sessions, over all the clock's registers but the memories; the register
+arrivals are the clock report's late arrivals over all registers
 (runs/clock_report-release-1.txt). A chip that balances its own registers
 against the block's should aim them at the mean arrival.
+
+Constraints
+-----------
+
+The constraints of each mode, garonne_sic_func.sdc and garonne_sic_shift.sdc,
+are the block's own constraints resolved on the routed layout, so that they
+stand alone. ``make views`` writes them with scripts/handoff_sdc.tcl from
+constraints/func.sdc and constraints/shift.sdc, and their first lines name the
+layout by its DEF and checksum. They source no file and hold only SDC commands
+and plain Tcl. They differ from the block's own constraints in two ways:
+
+* The clocks are always propagated, where the block's constraints propagate
+  them only once the flow has built the trees.
+* Each port budget counts from the clock pin of one register of its clock,
+  given by -reference_pin, where the block's constraints ask a helper of the
+  sign-off installation for it as they are read. Of the clock's registers,
+  the memories left out, it is the one whose arrival, taken midway between
+  early and late, lies nearest the mean at both corners. The rec_out budgets
+  count from the rec_clk_out edge at the port, since that clock reaches no
+  register.
+
+Both modes name the same registers. On release 1.0 (``make views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - register clock pin
+     - mean arrival, slow / fast
+     - register arrival, early to late, slow / fast
+   * - clk_dsp
+     - u_eq_region.u_equalizer.sum[23]$_DFFE_PP_/CLK
+     - 2.066 / 0.925 ns
+     - 1.962 to 2.169 / 0.878 to 0.971 ns
+   * - clk_fe
+     - u_fe_fifo.words[0][1]$_DFFE_PP_/CLK
+     - 0.882 / 0.362 ns
+     - 0.838 to 0.926 / 0.344 to 0.380 ns
+   * - clk_reg
+     - u_reg_port.settings[58]$_DFFE_PN0P_/CLK
+     - 0.662 / 0.271 ns
+     - 0.629 to 0.695 / 0.257 to 0.284 ns
+   * - clk_rec
+     - u_rec_pipe.west_stage[25]$_DFF_P_/CLK
+     - 1.734 / 0.798 ns
+     - 1.641 to 1.813 / 0.758 to 0.838 ns
+
+These means lie 21 to 114 ps later than the model check's (section Timing
+models), because the constraints drive the clock ports through sg13g2_buf_4,
+which the model's constraints leave out. The constraints also keep the flow's
+switch scan_enable_free, which no other session sets, so scan_en is held at 0
+in func.
+
+To time the block flat, read the cells' and memories' Liberty of one corner,
+the physical netlist garonne_sic_physical.v, the SPEF of that corner and then
+the SDC of the mode. The logical netlist lacks the antenna diodes, whose nets
+the SPEF loads. In a trial on the release 1.0 views with the logical netlist
+(func, fast corner), OpenSTA left those nets out and port slacks moved by up to
+2.1 ps. OpenSTA warns once for every supply connection of the physical
+netlist, since the cells' Liberty has no VDD and VSS pins, and the warnings do
+not affect timing.
+
+``make handoff-sdc-check``, part of ``make views``, times the routed layout in
+each mode at each corner twice on the same SPEF: with the block's own
+constraints and the sign-off helper in OpenROAD on the DEF, as sign-off times
+it, and with the hand-off constraints in OpenSTA on the physical netlist, in a
+session without the helper. Every port but the clocks is compared by the worst
+setup and hold slack of its paths. A slack that differs by more than 2 ps
+fails, and so does a port that is timed on one side only. The helper picks its
+register at each corner apart, where the hand-off constraints name one for
+both corners. On release 1.0 the two differed for clk_dsp, clk_fe and clk_reg
+at both corners and for clk_rec at the fast corner, and their arrivals lay
+under 1 ps apart. ``make handoff-sdc-check-case`` shows the check failing on
+hand-off constraints whose sym_ready setup budget is 0.1 ns longer, at
+sym_ready setup and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - port checks
+     - largest difference
+     - worst port setup slack
+     - worst port hold slack
+   * - func, slow
+     - 856
+     - 0.2 ps
+     - 1.369 ns (sym_ready)
+     - 0.194 ns (fe_data)
+   * - func, fast
+     - 856
+     - 0.6 ps
+     - 3.433 ns (sym_ready)
+     - 0.050 ns (rec_in)
+   * - shift, slow
+     - 856
+     - 0.2 ps
+     - 23.345 ns (sym_ready)
+     - 0.194 ns (fe_data)
+   * - shift, fast
+     - 856
+     - 0.6 ps
+     - 25.409 ns (sym_ready)
+     - 0.050 ns (rec_in)
 
 Abstract
 --------
@@ -229,7 +330,8 @@ long (Interface, section Recording bus).
 
 The port budgets, drivers and loads that the block meets are those of the
 interface specification (Interface, section Ports). They count from the mean
-clock arrival at the block's registers, given above.
+clock arrival at the block's registers, and the hand-off constraints count
+them from the register clock pins given in section Constraints.
 
 Scan
 ----
@@ -331,3 +433,23 @@ Every input is then protected whatever the chip's wire to it, without relying
 on the chip's router reading the abstract's antenna areas. Outputs are driven
 from the block's own buffers, and the chip's gates that they drive are the
 chip's to protect.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed layout of release 1.0. The sections above
+describe release 1.0, and this section gives what release 1.1 changes.
+
+.. Scan chains of release 1.1, where they differ from section Scan.
+
+.. Registers of release 1.1, where they differ from release 1.0.
+
+Views
+~~~~~
+
+``make views-eco1`` makes the views of release 1.1 with the rules of ``make
+views``, from the layout that the ECO stage writes to
+build/garonne_sic_eco1/final, into build/garonne_sic_eco1/views. It copies the
+timing models and the abstract into views/1.1, and those of release 1.0 stay
+in views/. The views depend on the ECO's layout files, which only the ECO
+stage's own rules make, so the routing rules of release 1.0 never remake them.

@@ -8,9 +8,6 @@ CONGESTION_PICTURE := $(BUILD)/route/congestion.png
 CONGESTION_REPORT := $(BUILD)/route/congestion_map.txt
 GDS_CASE := tests/cases/gds_faults
 GDS_CASE_DIR := $(BUILD)/gds-case
-VIEWS_DIR := $(BUILD)/views
-VIEW_MODES := func shift
-VIEW_CORNERS := slow fast
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # the abstracts and memories that the flow's settings name, and the kit's cell and memory layouts
@@ -104,7 +101,15 @@ gds-check-case: $(FINAL_GDS)
 
 # hand-off views: LEF abstract, Liberty for each mode and corner, SPEF for each corner, the logical and
 # physical netlists, the SDC of each mode and the GDS; the models are then timed in a wrapper against
-# the flat layout, and the models and the abstract are copied to the committed folder
+# the flat layout, and the models and the abstract are copied to the committed folder.
+# VIEW_SOURCE is the build folder whose final/ holds the routed layout. Set to another release's
+# folder, the views take the files there, which that release's own rules make; the routing rules
+# above never remake them.
+VIEW_SOURCE := $(BUILD)
+VIEW_FINAL := $(VIEW_SOURCE)/final/$(TOP)
+VIEWS_DIR := $(VIEW_SOURCE)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
@@ -114,16 +119,24 @@ COMMITTED_VIEWS_DIR := views
 COMMITTED_VIEWS := $(patsubst $(VIEWS_DIR)/%,$(COMMITTED_VIEWS_DIR)/%,$(VIEW_LIBS) $(VIEWS_DIR)/$(TOP).lef)
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/compare_$(mode)_$(corner).txt))
+HANDOFF_DIR := $(VIEWS_DIR)/sdc
+HANDOFF_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/compare_$(mode)_$(corner).txt))
 STA ?= sta
 
-.PHONY: model-check-views model-check-views-case
+.PHONY: model-check-views model-check-views-case handoff-sdc-check handoff-sdc-check-case views-eco1
 
-views: $(VIEW_FILES) model-check-views $(COMMITTED_VIEWS)
+views: $(VIEW_FILES) model-check-views handoff-sdc-check $(COMMITTED_VIEWS)
+
+# release 1.1's views, from the layout that its ECO stage writes, into a committed folder of their own
+ECO_VIEWS_DIR := views/1.1
+
+views-eco1:
+	$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_BUILD) COMMITTED_VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 # one extraction gives both corners, made as sign-off makes it
-$(VIEW_SPEFS) &: $(FINAL_DEF) flow/extract.tcl flow/parasitics.tcl flow/rc.tcl flow/settings.tcl
+$(VIEW_SPEFS) &: $(VIEW_FINAL).def flow/extract.tcl flow/parasitics.tcl flow/rc.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
-	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_PREFIX=$(VIEWS_DIR)/$(TOP) \
+	EXTRACT_DEF=$(VIEW_FINAL).def EXTRACT_PREFIX=$(VIEWS_DIR)/$(TOP) \
 	  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit flow/extract.tcl > $(VIEWS_DIR)/logs/extract.log 2>&1 || \
 	  { tail -20 $(VIEWS_DIR)/logs/extract.log; exit 1; }
 
@@ -132,37 +145,33 @@ $(VIEWS_DIR)/model_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 # $(call view_rule,MODE,CORNER)
 define view_rule
-$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(FINAL_DB) $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/model_$(1).sdc flow/views.tcl \
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEW_FINAL).odb $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/model_$(1).sdc flow/views.tcl \
   flow/settings.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEW_DB=$(FINAL_DB) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/model_$(1).sdc \
+	VIEW_DB=$(VIEW_FINAL).odb VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/model_$(1).sdc \
 	  VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef VIEW_LIB=$$@ FLOW_THREADS=$(LAYOUT_THREADS) \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/view_$(1)_$(2).log 2>&1 || \
 	  { tail -20 $(VIEWS_DIR)/logs/view_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
 
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl flow/settings.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_FINAL).odb flow/views.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEW_DB=$(FINAL_DB) VIEW_LEF=$@ FLOW_THREADS=$(LAYOUT_THREADS) \
+	VIEW_DB=$(VIEW_FINAL).odb VIEW_LEF=$@ FLOW_THREADS=$(LAYOUT_THREADS) \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 || \
 	  { tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
+$(VIEWS_DIR)/$(TOP).v: $(VIEW_FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_physical.v: $(FINAL_PHYSICAL_NETLIST)
+$(VIEWS_DIR)/$(TOP)_physical.v: $(VIEW_FINAL)_physical.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -170,9 +179,9 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 # a port group whose worst slack differs by more than 10 ps fails
 # $(call model_check_rule,MODE,CORNER)
 define model_check_rule
-$(VIEW_CHECK_DIR)/flat_$(1)_$(2).txt: $(FINAL_DEF) $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/model_$(1).sdc scripts/compare_models.tcl
+$(VIEW_CHECK_DIR)/flat_$(1)_$(2).txt: $(VIEW_FINAL).def $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_DIR)/model_$(1).sdc scripts/compare_models.tcl
 	@mkdir -p $$(@D)
-	COMPARE_ROLE=flat COMPARE_CORNER=$(2) COMPARE_DEF=$(FINAL_DEF) COMPARE_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+	COMPARE_ROLE=flat COMPARE_CORNER=$(2) COMPARE_DEF=$(VIEW_FINAL).def COMPARE_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
 	  COMPARE_SDC=$(VIEWS_DIR)/model_$(1).sdc COMPARE_OUT=$$@ \
 	  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit scripts/compare_models.tcl > $$@.log 2>&1 || \
 	  { tail -20 $$@.log; exit 1; }
@@ -200,7 +209,7 @@ $(VIEW_CHECK_DIR)/passed: $(VIEW_CHECKS)
 
 # the check must fail on a model whose one arc the case damages, at that arc's port group only
 MODEL_CASE := tests/cases/model_damaged_arc
-MODEL_CASE_DIR := $(BUILD)/model-case
+MODEL_CASE_DIR := $(VIEW_SOURCE)/model-case
 
 model-check-views-case: $(VIEWS_DIR)/$(TOP)_func_slow.lib $(VIEW_CHECK_DIR)/flat_func_slow.txt $(VIEWS_DIR)/$(TOP).v \
   $(VIEWS_DIR)/model_func.sdc
@@ -221,6 +230,87 @@ model-check-views-case: $(VIEWS_DIR)/$(TOP)_func_slow.lib $(VIEW_CHECK_DIR)/flat
 	@cmp -s $(MODEL_CASE_DIR)/failed.txt $(MODEL_CASE)/expected.txt || \
 	  { echo "model-check-views-case: failed groups differ from $(MODEL_CASE)/expected.txt:"; cat $(MODEL_CASE_DIR)/failed.txt; exit 1; }
 	@echo "model-check-views-case: the damaged model fails the check at $$(paste -sd' ' $(MODEL_CASE)/expected.txt) only"
+
+# hand-off constraints: the flow's constraints of each mode, with the port budgets counted from a
+# register of the routed layout that the script picks from its clock arrivals at both corners, so that
+# they source nothing from the sign-off installation
+# $(call handoff_rule,MODE)
+define handoff_rule
+$(VIEWS_DIR)/$(TOP)_$(1).sdc: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/arrivals_$(1)_$(corner).txt) \
+  constraints/$(1).sdc scripts/handoff_sdc.tcl
+	HANDOFF_ROLE=write HANDOFF_SOURCE=constraints/$(1).sdc HANDOFF_LAYOUT=$(VIEW_FINAL).def HANDOFF_OUT=$$@ \
+	  HANDOFF_ARRIVALS="$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/arrivals_$(1)_$(corner).txt)" \
+	  tclsh scripts/handoff_sdc.tcl
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_rule,$(mode))))
+
+# each mode and corner timed on the routed layout twice, with the flow's constraints through the sign-off
+# helper (openroad, on the DEF) and with the hand-off constraints alone (sta, on the physical netlist),
+# on the same SPEF; the slack of every port path must agree within the script's tolerance
+# $(call handoff_check_rule,MODE,CORNER)
+define handoff_check_rule
+$(HANDOFF_DIR)/arrivals_$(1)_$(2).txt: $(VIEW_FINAL).def $(VIEWS_DIR)/$(TOP)_$(2).spef constraints/$(1).sdc \
+  scripts/handoff_sdc.tcl flow/settings.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_ROLE=measure HANDOFF_CORNER=$(2) HANDOFF_DEF=$(VIEW_FINAL).def HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+	  HANDOFF_SOURCE=constraints/$(1).sdc HANDOFF_OUT=$$@ \
+	  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $$@.log 2>&1 || \
+	  { tail -20 $$@.log; exit 1; }
+
+$(HANDOFF_DIR)/helper_$(1)_$(2).txt: $(VIEW_FINAL).def $(VIEWS_DIR)/$(TOP)_$(2).spef constraints/$(1).sdc \
+  scripts/handoff_sdc.tcl flow/settings.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_ROLE=slacks HANDOFF_KIND=helper HANDOFF_CORNER=$(2) HANDOFF_DEF=$(VIEW_FINAL).def \
+	  HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$$@ \
+	  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $$@.log 2>&1 || \
+	  { tail -20 $$@.log; exit 1; }
+
+$(HANDOFF_DIR)/handoff_$(1)_$(2).txt: $(VIEWS_DIR)/$(TOP)_physical.v $(VIEWS_DIR)/$(TOP)_$(2).spef \
+  $(VIEWS_DIR)/$(TOP)_$(1).sdc scripts/handoff_sdc.tcl flow/settings.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_ROLE=slacks HANDOFF_KIND=handoff HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(VIEWS_DIR)/$(TOP)_physical.v \
+	  HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$(1).sdc HANDOFF_OUT=$$@ \
+	  $(STA) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(HANDOFF_DIR)/compare_$(1)_$(2).txt: $(HANDOFF_DIR)/helper_$(1)_$(2).txt $(HANDOFF_DIR)/handoff_$(1)_$(2).txt
+	@HANDOFF_ROLE=compare HANDOFF_LABEL=$(1)_$(2) HANDOFF_HELPER=$$< HANDOFF_HANDOFF=$(HANDOFF_DIR)/handoff_$(1)_$(2).txt \
+	  HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$(1).sdc tclsh scripts/handoff_sdc.tcl > $$@.next; status=$$$$?; cat $$@.next; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.next $$@; else exit 1; fi
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_check_rule,$(mode),$(corner)))))
+
+handoff-sdc-check: $(HANDOFF_DIR)/passed
+
+$(HANDOFF_DIR)/passed: $(HANDOFF_CHECKS)
+	@cat $^ > $(HANDOFF_DIR)/summary.txt
+	@touch $@
+	@echo "handoff-sdc-check: the hand-off constraints time every port path as the flow's do, see $(HANDOFF_DIR)/summary.txt"
+
+# the check must fail on hand-off constraints whose one budget the case changes, at that port only
+HANDOFF_CASE := tests/cases/handoff_changed_budget
+HANDOFF_CASE_DIR := $(VIEW_SOURCE)/handoff-case
+
+handoff-sdc-check-case: $(VIEWS_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/helper_func_slow.txt $(VIEWS_DIR)/$(TOP)_physical.v \
+  $(VIEWS_DIR)/$(TOP)_slow.spef
+	@rm -rf $(HANDOFF_CASE_DIR)
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	tclsh $(HANDOFF_CASE)/change_budget.tcl $< $(HANDOFF_CASE_DIR)/$(TOP)_func.sdc
+	HANDOFF_ROLE=slacks HANDOFF_KIND=handoff HANDOFF_CORNER=slow HANDOFF_NETLIST=$(VIEWS_DIR)/$(TOP)_physical.v \
+	  HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef HANDOFF_SDC=$(HANDOFF_CASE_DIR)/$(TOP)_func.sdc \
+	  HANDOFF_OUT=$(HANDOFF_CASE_DIR)/handoff.txt \
+	  $(STA) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_CASE_DIR)/handoff.log 2>&1 || \
+	  { tail -20 $(HANDOFF_CASE_DIR)/handoff.log; exit 1; }
+	@if HANDOFF_ROLE=compare HANDOFF_LABEL=func_slow HANDOFF_HELPER=$(HANDOFF_DIR)/helper_func_slow.txt \
+	  HANDOFF_HANDOFF=$(HANDOFF_CASE_DIR)/handoff.txt HANDOFF_SDC=$(HANDOFF_CASE_DIR)/$(TOP)_func.sdc \
+	  tclsh scripts/handoff_sdc.tcl > $(HANDOFF_CASE_DIR)/compare.txt; then \
+	  cat $(HANDOFF_CASE_DIR)/compare.txt; echo "handoff-sdc-check-case: the changed constraints passed"; exit 1; \
+	fi
+	@cat $(HANDOFF_CASE_DIR)/compare.txt
+	@awk '$$2 == "FAIL" { print $$3, $$4 }' $(HANDOFF_CASE_DIR)/compare.txt > $(HANDOFF_CASE_DIR)/failed.txt
+	@cmp -s $(HANDOFF_CASE_DIR)/failed.txt $(HANDOFF_CASE)/expected.txt || \
+	  { echo "handoff-sdc-check-case: failed ports differ from $(HANDOFF_CASE)/expected.txt:"; \
+	    cat $(HANDOFF_CASE_DIR)/failed.txt; exit 1; }
+	@echo "handoff-sdc-check-case: the changed constraints fail the check at $$(paste -sd' ' $(HANDOFF_CASE)/expected.txt) only"
 
 # the committed models and abstract, once the models agree with flat timing; a copy that already
 # equals the built view is left as it is
