@@ -699,6 +699,61 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $map
 
+# scan outputs
+# the stitched chains drive scan_out from their last registers, some of which have no reset, where
+# the RTL ties it low; an AND with scan_en at each pin holds scan_out low outside shift, and a
+# buffer of its own drives the port. The enable is the nearest leaf of the scan_en tree, so that
+# neither the port's driver nor a trunk is loaded
+step "scan outputs"
+set scan_enable_leaves {}
+foreach net $scan_enable_nets {
+  set leaf 1
+  foreach iterm [net_loads $net] {
+    if {[regexp {^sg13g2_buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    lappend scan_enable_leaves $net
+  }
+}
+set scan_out_gates 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  if {[net_driver $port_net] eq ""} {
+    error "eco: [$bterm getName] has no driver"
+  }
+  set name eco1_scan_out_gate_$bit
+  set gate [add_inst sg13g2_and2_1 $name]
+  set buffer [add_inst sg13g2_buf_1 eco1_scan_out_buffer_$bit]
+  set data [odb::dbNet_create $block ${name}_data]
+  set gated [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$port_net getITerms] {
+    join_net $iterm $data
+  }
+  [$gate findITerm A] connect $data
+  [$gate findITerm X] connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $port_net
+  touch $gated
+  set pin [$bterm getBBox]
+  foreach inst [list $gate $buffer] {
+    set width [[$inst getMaster] getWidth]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  join_net [$gate findITerm B] [nearest_net $scan_enable_leaves $gate]
+  incr scan_out_gates
+}
+record scan_out_gates $scan_out_gates
+
 step "legalize clock buffers"
 legalize
 global_connect
