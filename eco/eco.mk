@@ -44,10 +44,10 @@ ECO_CHECK_DIR := $(ECO_BUILD)/checks
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON) 2>/dev/null)
 ECO_SIGNOFF_PARASITICS := build/signoff/$(ECO_NAME)/parasitics
 ECO_SIGNOFF_STEPS := views-eco1 eco-signoff-run eco-timing eco-clock-report-final eco-scan-flush eco-scan-flush-case \
-  eco-reset-known eco-reset-known-case eco-floorplan-check eco-gds-check
+  eco-reset-known eco-reset-known-case eco-floorplan-check eco-floorplan-check-case eco-gds-check
 
 .PHONY: eco-signoff eco-signoff-run eco-clock-report-final eco-scan-flush eco-scan-flush-case eco-reset-known \
-  eco-reset-known-case eco-gds-check
+  eco-reset-known-case eco-floorplan-check-case eco-gds-check
 
 eco-signoff:
 	$(call run_steps,$(ECO_SIGNOFF_STEPS),$(ECO_BUILD)/signoff_summary.txt)
@@ -70,3 +70,11 @@ eco-reset-known eco-reset-known-case: $(ECO_FINAL_DEF)
 
 eco-gds-check: $(ECO_FINAL_GDS)
 	$(GDS_PYTHON) scripts/check_gds.py $(ECO_FINAL_GDS) $(TOP)
+
+# the floorplan check must fail on the ECO layout with its scan_out[0] gate made an OR and one wire
+# moved to TopMetal2
+ECO_FLOORPLAN_CASE := tests/cases/floorplan_eco_faults
+
+eco-floorplan-check-case: $(ECO_FINAL_DEF) $(ECO_CHAINS)
+	OPENROAD=$(OPENROAD) scripts/check_floorplan_case.sh $(ECO_FLOORPLAN_CASE) $(ECO_FINAL_DEF) $(ECO_CHAINS) \
+	  $(ECO_CHECK_DIR)/floorplan-case

@@ -70,6 +70,24 @@ proc source_of {net} {
   return {}
 }
 
+# scan_out may pass the chain's last register through an AND with scan_en, which holds it low
+# outside shift
+proc scan_out_source {net} {
+  set source [source_of $net]
+  if {[lindex $source 0] eq "cell" && [regexp {^sg13g2_and2_[0-9]+$} [[[lindex $source 1] getMaster] getName]]} {
+    set cell [lindex $source 1]
+    set a [source_of [[$cell findITerm A] getNet]]
+    set b [source_of [[$cell findITerm B] getNet]]
+    if {$b eq {port scan_en}} {
+      return $a
+    }
+    if {$a eq {port scan_en}} {
+      return $b
+    }
+  }
+  return $source
+}
+
 # clock port and gate of a register
 proc clock_path {inst} {
   set gate ""
@@ -354,9 +372,11 @@ if {[catch {
       lappend above [$via getName]
     }
   }
+  # the non-default rules of the clock nets give widths for every layer and draw nothing there
   set def [open $::env(CHECK_DEF)]
   set text [read $def]
   close $def
+  regsub {\nNONDEFAULTRULES .*?\nEND NONDEFAULTRULES} $text "\n" text
   set uses 0
   foreach name $above {
     set count [regexp -all "\\m[string map {. \\.} $name]\\M" $text]
@@ -416,7 +436,7 @@ if {[catch {
       continue
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
-    set source [expr {$out eq "NULL" ? {} : [source_of [$out getNet]]}]
+    set source [expr {$out eq "NULL" ? {} : [scan_out_source [$out getNet]]}]
     if {[lindex $source 1] ne [lindex $previous 1]} {
       fail "chain $chain" "scan_out\[$chain\] is not driven by the last register"
       continue

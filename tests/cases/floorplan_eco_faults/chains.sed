@@ -1,0 +1,1 @@
+# the chains as the ECO stage wrote them

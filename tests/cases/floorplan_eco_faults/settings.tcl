@@ -1,0 +1,1 @@
+# the flow settings as they are
