@@ -14,6 +14,10 @@ set port_groups {
 set sides {setup max hold min}
 set tolerance_ns 0.010
 
+# groups that may have no timed path in a mode: from release 1.1 an AND with scan_en holds scan_out
+# at 0 in func, where scan_en is 0 by case analysis
+set constant_groups {func {scan_out}}
+
 # worst slack of each group and side, in ns, and the number of timed endpoints
 proc write_slacks {output {kind slack}} {
   foreach {group direction patterns} $::port_groups {
@@ -217,6 +221,13 @@ proc compare_role {} {
       set signed [table_slack $flat slack $group $side]
       set unshared [table_slack $flat slack_without_crpr $group $side]
       set modelled [table_slack $model slack $group $side]
+      set mode [lindex [split $label _] 0]
+      if {$signed eq "none" && $unshared eq "none" && $modelled eq "none" &&
+          [dict exists $::constant_groups $mode] && $group in [dict get $::constant_groups $mode]} {
+        puts [format "%-11s %-9s %-6s %9s %8s %9s %8s  held constant, no timed path in either" $label $group $side \
+          none - none -]
+        continue
+      }
       if {"none" in [list $signed $unshared $modelled]} {
         puts [format "%-11s %-9s %-6s %9s %8s %9s %8s  FAIL: no timed path" $label $group $side $signed - $modelled -]
         incr failures
