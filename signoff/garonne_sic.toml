@@ -94,6 +94,10 @@ fails = "bench:run/test=settings"
 patch = "tests/faults/boundary_after_set_only.patch"
 fails = "bench:run/test=registers"
 
+[[fault]]
+patch = "tests/faults/crossing_drops_write.patch"
+fails = "bench:run/test=crossing"
+
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/garonne_sic/views/*.lib"

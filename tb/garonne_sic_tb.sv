@@ -1579,9 +1579,97 @@ module garonne_sic_tb;
         report_error($sformatf("SETS reads %0d after %0d sets", value[15:0], point + 1));
       end
     end
+    crossing_at_set_start(written[CROSSING_POINTS]);
     check_tags_final();
     $display("crossing: %0d writes taken at clk_reg edges %0d to %0d after a set's end, each checked in the next set",
              CROSSING_POINTS, CROSSING_FIRST, CROSSING_FIRST + CROSSING_POINTS - 1);
+  endtask
+
+  // a DCD write around the arrival of a set's last word, one for each set: some writes meet the last cycle of the
+  // transfer before the set, and the transfer that carries them waits for the whole set. STATUS.pending read
+  // during the set tells whether the write was carried before the set began, and the set's CYCLES must agree.
+  localparam int START_POINTS = 36;
+  localparam int START_EDGES  = 9;
+
+  task automatic crossing_at_set_start(input logic [31:0] in_effect);
+    logic [31:0] old_dcd;
+    logic [31:0] new_dcd;
+    logic [31:0] status;
+    logic [31:0] value;
+    real ack_time;
+    int set_id;
+    int seen;
+    int offset;
+    int cycles;
+    int carried;
+    int waiting;
+
+    old_dcd = in_effect;
+    carried = 0;
+    waiting = 0;
+    for (int point = 0; point < START_POINTS; point++) begin
+      new_dcd = crossing_dcd(CROSSING_POINTS + 1 + point);
+      offset = point % START_EDGES;
+      seen = groups_seen;
+      next_slot();
+
+      // the request rises in mid-cycle, offset clk_reg edges after the set's seventh word
+      fork
+        send_tagged_set(9, set_id);
+        begin
+          repeat (7) begin
+            @(posedge clk_fe);
+          end
+          repeat (offset) begin
+            @(posedge clk_reg);
+          end
+          #(PERIOD_REG / 2.0);
+          register_access(1'b1, ADDR_DCD, new_dcd, value, ack_time);
+        end
+      join
+
+      // no transfer loads while the set is processed
+      wait_dsp_until(slot_start_dsp + 1500);
+      direct_read(ADDR_STATUS, status);
+      while (groups_seen == seen) begin
+        @(group_completed);
+      end
+      #(2000.0);
+      direct_read(ADDR_CYCLES, value);
+      cycles = int'(value[12:0]);
+      if (status[1] === 1'b0) begin
+        carried++;
+        if (cycles != crossing_cycles(new_dcd)) begin
+          report_error($sformatf("write at offset %0d: STATUS.pending read 0 during the set, which took %0d cycles, %s",
+                                 offset, cycles, cycles == crossing_cycles(old_dcd) ? "as the value before the write" :
+                                 $sformatf("DCD 0x%05h gives %0d", new_dcd, crossing_cycles(new_dcd))));
+        end
+      end else begin
+        waiting++;
+        if (cycles != crossing_cycles(old_dcd)) begin
+          report_error($sformatf("write at offset %0d: STATUS.pending read 1 during the set, which took %0d cycles, %s",
+                                 offset, cycles, cycles == crossing_cycles(new_dcd) ? "as the value written" :
+                                 $sformatf("DCD 0x%05h gives %0d", old_dcd, crossing_cycles(old_dcd))));
+        end
+      end
+      direct_read(ADDR_STATUS, status);
+      if (status[1:0] != 2'b01) begin
+        report_error($sformatf("STATUS 0x%0h 2 us after a set that followed a write", status[1:0]));
+      end
+      direct_read(ADDR_SETS, value);
+      if (value[15:0] != 16'(CROSSING_POINTS + 2 + point)) begin
+        report_error($sformatf("SETS reads %0d after %0d sets", value[15:0], CROSSING_POINTS + 2 + point));
+      end
+      old_dcd = new_dcd;
+    end
+
+    // the writes must fall on both sides of a set's start
+    if (carried == 0 || waiting == 0) begin
+      report_error($sformatf("writes around a set's start: %0d carried before the set, %0d after it", carried,
+                             waiting));
+    end
+    $display("crossing: %0d writes around a set's start, %0d carried before the set and %0d after it", START_POINTS,
+             carried, waiting);
   endtask
 
   // reset sweeps and random resets
