@@ -273,3 +273,15 @@ except = [
   "u_settings.status_reg[75]$_DFFE_PN0P_",
   "u_settings.status_reg[76]$_DFFE_PN0P_"
 ]
+
+[[fault]]
+patch = "tests/faults/eco1_clear_twice.patch"
+fails = "bench:run/test=clears,vectors="
+
+[[rebuilt]]
+committed = "views/1.1/*.lib"
+built = "build/garonne_sic_eco1/views/*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/garonne_sic.lef"
+built = "build/garonne_sic_eco1/views/garonne_sic.lef"
