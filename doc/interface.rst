@@ -448,7 +448,12 @@ idle. Settings and status therefore move even when no complete set arrives.
    * - case
      - outcome
    * - a write while a set is being processed
-     - the set finishes with the old values; the next set uses the new ones
+     - the set finishes with the old values; the first set taken after the
+       transfer that carries the write uses the new ones
+   * - a write while a set is processed and the next set already waits
+     - the waiting set can be taken in the cycle after the first one ends,
+       with no load between them, and then also runs with the old values;
+       STATUS.pending stays 1 until the write is loaded
    * - two writes before one transfer
      - the later values are carried; STATUS.pending stays 1 until they are
        loaded
