@@ -143,7 +143,7 @@ early: $(PLACED_DEF)
 # checks; the views come first, since the command proves the committed ones equal to them.
 SIGNOFF_STEPS := rc-check views signoff-run final-timing clock-report-final scan-flush-routed scan-flush-routed-case \
   reset-known-routed reset-known-routed-case floorplan-check gds-check clock-report-case clock-report-enable-case \
-  route-overflow-case model-check-views-case
+  route-overflow-case model-check-views-case handoff-sdc-check-case
 
 # release 1.0 first, then release 1.1, the ECO on its routed database (eco/eco.mk)
 signoff:
@@ -187,10 +187,10 @@ endef
 # continuous integration
 CI_STEPS := vectors-check model-check rtl-lint bench proofs proofs-case rc-check route-overflow-case synth \
   reset-known reset-known-case place \
-  floorplan-check floorplan-check-case scan-flush scan-flush-case equivalence early
+  floorplan-check floorplan-check-case scan-flush scan-flush-case equivalence early eco-source eco-vectors-check eco-bench
 
 ci:
 	$(call run_steps,$(CI_STEPS),$(BUILD)/ci_summary.txt)
 
 clean:
-	rm -rf $(BUILD) build/signoff build/signoff-bench
+	rm -rf $(BUILD) $(ECO_BUILD) build/signoff build/signoff-bench build/signoff-bench-eco1 build/signoff_summary.txt

@@ -43,7 +43,7 @@ include flow/eco.mk
 ECO_CHECK_DIR := $(ECO_BUILD)/checks
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON) 2>/dev/null)
 ECO_SIGNOFF_PARASITICS := build/signoff/$(ECO_NAME)/parasitics
-ECO_SIGNOFF_STEPS := views-eco1 eco-signoff-run eco-timing eco-clock-report-final eco-scan-flush eco-scan-flush-case \
+ECO_SIGNOFF_STEPS := views-eco1 eco-signoff-run eco-equivalence eco-timing eco-clock-report-final eco-scan-flush eco-scan-flush-case \
   eco-reset-known eco-reset-known-case eco-floorplan-check eco-floorplan-check-case eco-gds-check
 
 .PHONY: eco-signoff eco-signoff-run eco-clock-report-final eco-scan-flush eco-scan-flush-case eco-reset-known \
@@ -78,3 +78,18 @@ ECO_FLOORPLAN_CASE := tests/cases/floorplan_eco_faults
 eco-floorplan-check-case: $(ECO_FINAL_DEF) $(ECO_CHAINS)
 	OPENROAD=$(OPENROAD) scripts/check_floorplan_case.sh $(ECO_FLOORPLAN_CASE) $(ECO_FINAL_DEF) $(ECO_CHAINS) \
 	  $(ECO_CHECK_DIR)/floorplan-case
+
+# the routed 1.1 netlist against the copy's RTL, in functional mode; the sign-off's own comparison
+# with the new synthesis leaves the equalizer's products undecided (signoff/pending)
+ECO_EQUIVALENCE_DIR := $(ECO_BUILD)/equivalence
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_EQUIVALENCE_DIR)/passed
+
+$(ECO_EQUIVALENCE_DIR)/inputs.sha: $(ECO_FINAL_DEF) FORCE
+	$(call content_stamp,$(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/inputs.sha $(PROVE_EQUAL) tools/tools.mk,$(EQUIVALENCE_VERSION))
+
+$(ECO_EQUIVALENCE_DIR)/passed: $(ECO_EQUIVALENCE_DIR)/inputs.sha
+	@rm -f $@
+	$(PROVE_EQUAL) $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/stages $(ECO_EQUIVALENCE_DIR) $(MAC_LANES) $(ECO_SYNTH_DIR)/files.txt
+	@touch $@
