@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, and again
 later, by reviewers who had no part in it. Each finding below gives the
 failing case, its severity, the fix taken into the plan, and the test or run
-that covers it. Cases DR-11 to DR-14 come from the second review.
+that covers it. Cases DR-11 to DR-14 come from the second review, and DR-15
+and DR-16 from the review of release 1.1, the counter clear.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,33 @@ that covers it. Cases DR-11 to DR-14 come from the second review.
        running and the equalizer region idle. The handshake runs then.
      - Bench run that sends channels 0 to 7 only: DROPPED_SETS is visible and
        grows, and a settings write is loaded.
+   * - DR-15
+     - high
+     - Release 1.1, counter clear. Transfers run back to back at every
+       boundary, about one each 200 ns, so the snapshot of the transfer that
+       cleared the counters is replaced within a few clk_reg cycles by one
+       with the counts after the clear. A host that reads the counters before
+       the clear loses the events between that read and the clear.
+     - When a transfer that carried a clear completes, the cleared fields of
+       its snapshot are copied into the CLEARED registers (0x18 to 0x1B) on
+       clk_reg, which later transfers leave alone. The host waits for
+       STATUS.pending to fall and STATUS.clears to advance, then reads them.
+     - Release 1.1 bench, clear_random run: 28 clears at random points, idle
+       and under traffic, with partial sets and sym_ready stalls; the CLEARED
+       values plus the present count equal the bench's own event count at
+       every quiet point. The clears run covers each row of the outcome
+       table. Fault eco1_clear_twice fails the clears run.
+   * - DR-16
+     - medium
+     - Release 1.1, rst_reg_n in a clearing transfer. The clk_dsp side can
+       load the offer, which has no reset, in the two or three cycles before
+       the reset reaches it, or may already have loaded it. Had the
+       specification said that such a clear is dropped, the host would clear
+       again and lose the counts before the first clear without a sign.
+     - The specification says that a clear whose transfer has started may
+       act or not. STATUS.clears, which only rst_dsp_n resets, tells the host
+       which happened.
+     - Release 1.1 bench, clears run: rst_reg_n and rst_dsp_n swept over the
+       clk_reg cycles from the start to past the completion of a clearing
+       transfer; STATUS.clears and the counters agree with the bench's own
+       count after each.
