@@ -93,3 +93,13 @@ $(ECO_EQUIVALENCE_DIR)/passed: $(ECO_EQUIVALENCE_DIR)/inputs.sha
 	@rm -f $@
 	$(PROVE_EQUAL) $(ECO_FINAL)/$(TOP).v $(ECO_SYNTH_DIR)/stages $(ECO_EQUIVALENCE_DIR) $(MAC_LANES) $(ECO_SYNTH_DIR)/files.txt
 	@touch $@
+
+# the README's picture of the 1.1 layout, with the cells that the ECO added in red
+ECO_PICTURE := runs/layout-1.1.png
+ECO_MARKED := 'eco1_*' 'spare_*' 'u_settings.clear_request*' 'u_settings.cleared*' 'u_sequencer.clears*' \
+  'u_settings.offer?6[2-5]?*' 'u_settings.snapshot?7[56]?*' 'u_settings.status_reg?7[56]?*'
+
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_FINAL_DEF)
+	python3 scripts/eco_picture.py $(ECO_FINAL_DEF) $(ECO_PICTURE) 480 \
+	  --lef $(foreach master,$(SRAM_MASTERS),$(call FLOW_SETTING,$$sram_dir)/lef/$(master).lef) --mark $(ECO_MARKED)
