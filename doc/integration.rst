@@ -440,9 +440,81 @@ Release 1.1
 Release 1.1 is an ECO on the routed layout of release 1.0. The sections above
 describe release 1.0, and this section gives what release 1.1 changes.
 
-.. Scan chains of release 1.1, where they differ from section Scan.
+Scan
+~~~~
 
-.. Registers of release 1.1, where they differ from release 1.0.
+The 71 registers that release 1.1 adds on clk_reg join chain 6, and the four
+on clk_dsp (STATUS.clears and its two snapshot bits) join chain 4, the
+ungated one. The 18 spare registers that the ECO places for later metal-only
+fixes, two in each of three places in each band, are scan registers too, on
+the chain of the region whose tree clocks them, with D tied low and RESET_B
+tied high. No chain crosses a clock or a gate, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - region
+     - registers in 1.0
+     - registers in 1.1
+   * - 0
+     - clk_dsp
+     - filter
+     - 815
+     - 816
+   * - 1
+     - clk_dsp
+     - filter
+     - 816
+     - 820
+   * - 2
+     - clk_dsp
+     - update
+     - 1,448
+     - 1,454
+   * - 3
+     - clk_dsp
+     - equalizer
+     - 923
+     - 927
+   * - 4
+     - clk_dsp
+     - ungated
+     - 837
+     - 844
+   * - 5
+     - clk_fe
+     -
+     - 630
+     - 630
+   * - 6
+     - clk_reg
+     -
+     - 273
+     - 344
+   * - 7
+     - clk_rec
+     -
+     - 274
+     - 274
+
+The longest chain now takes 1,454 shift cycles. In release 1.0 each scan_out
+is driven by the last register of its chain, and the last registers of chains
+0, 1 and 3 have no reset, so those scan_out bits are unknown in functional
+mode until the registers are written. Release 1.1 drives each scan_out
+through an AND with scan_en, so that scan_out is 0 in functional mode, as the
+RTL ties it, and follows the chain in shift.
+
+Registers
+~~~~~~~~~
+
+Release 1.1 adds CLEAR (0x06), VERSION (0x15, which reads 0x0101), the
+field STATUS.clears (0x14, bits 3 and 2) and the four CLEARED registers
+(0x18 to 0x1B). Firmware tells the releases apart by VERSION, which reads 0
+in release 1.0. The interface specification gives the counter clear and the
+host's sequence (Interface, section Counter clear). Every other register,
+port and budget is that of release 1.0.
 
 Views
 ~~~~~
