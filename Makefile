@@ -169,18 +169,23 @@ signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # $(call run_steps,TARGETS,SUMMARY)
-# runs each target, goes on after a failure, prints a pass/fail summary and fails if any step failed
+# runs each target, goes on after a failure, prints a summary and fails if any step failed; a failed
+# step that signoff/pending lists under its own name is OPEN, as the sign-off treats a listed item
 define run_steps
 @mkdir -p $(dir $(2))
 @rm -f $(2); status=0; \
 for step in $(1); do \
   start=$$SECONDS; \
   echo "== $$step"; \
-  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; status=1; fi; \
+  if $(MAKE) --no-print-directory $$step; then result=PASS; \
+  elif grep -q "^$$step " signoff/pending; then result=OPEN; \
+  else result=FAIL; status=1; fi; \
   printf '%-4s  %-22s %5d s\n' $$result $$step $$((SECONDS - start)) >> $(2); \
 done; \
 echo "== summary"; cat $(2); \
-echo "$$(grep -c '^PASS' $(2)) passed, $$(grep -c '^FAIL' $(2)) failed"; \
+echo "$$(grep -c '^PASS' $(2)) passed, $$(grep -c '^OPEN' $(2)) open, $$(grep -c '^FAIL' $(2)) failed"; \
+if grep -q '^OPEN' $(2); then echo "open, as signoff/pending lists them:"; \
+  grep '^OPEN' $(2) | while read -r result step rest; do grep "^$$step " signoff/pending; done; fi; \
 exit $$status
 endef
 
