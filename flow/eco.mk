@@ -13,13 +13,13 @@ ECO_FINAL_GDS := $(ECO_FINAL)/$(TOP).gds
 ECO_CHAINS := $(ECO_FINAL)/scan_chains.tsv
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# the released layout is an input that this stage never builds again; it is made only where it is missing
+# the released layout is an input of the stage; its own content-stamped rules make it, so it is built
+# only where it is missing or its inputs changed
 ECO_START_DB := $(FINAL_DB)
 ECO_START_DEF := $(FINAL_DEF)
 ECO_START_SYNTH := $(SYNTH_NETLIST)
 ECO_START_CHAINS := $(SCAN_CHAINS)
 ECO_START_FILES := $(ECO_START_DB) $(ECO_START_DEF) $(ECO_START_SYNTH) $(ECO_START_CHAINS)
-ECO_START_MISSING := $(filter-out $(wildcard $(ECO_START_FILES)),$(ECO_START_FILES))
 
 ECO_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_STAGE_DESIGN) 2>/dev/null)
 
@@ -44,13 +44,9 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	  END { printf "cells %d\nlogic_cells %d\n", total, logic }' $(ECO_SYNTH_DIR)/cells.txt > $(ECO_SYNTH_DIR)/counts.txt
 	@echo "eco synthesis: $$(paste -sd' ' $(ECO_SYNTH_DIR)/counts.txt), $$(cat $(ECO_SYNTH_DIR)/time.txt)"
 
-ifneq ($(ECO_START_MISSING),)
-$(ECO_START_MISSING):
-	$(MAKE) --no-print-directory $(FINAL_DB) $(FINAL_DEF) $(SCAN_CHAINS)
-endif
 
 # the three netlists as tables, and the patch that the cone comparison makes of them
-$(ECO_WORK)/inputs.sha: $(ECO_SYNTH_NETLIST) $(ECO_START_MISSING) FORCE
+$(ECO_WORK)/inputs.sha: $(ECO_SYNTH_NETLIST) $(ECO_START_FILES) FORCE
 	$(call content_stamp,$(ECO_SYNTH_NETLIST) $(ECO_START_FILES) flow/eco_netlist.tcl flow/settings.tcl scripts/eco_cones.py $(ECO_LIBERTY),$(LAYOUT_VERSION))
 
 # $(call eco_table,VARIABLE=FILE,TABLE)
