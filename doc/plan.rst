@@ -205,3 +205,24 @@ Hazards
      - ungated symbol FIFO; a word that finds it full is dropped and counted
    * - scan shift through gated regions
      - gates opened by test enable; chains do not cross gates or clocks
+
+Release 1.1
+-----------
+
+Release 1.1 adds a counter clear and a VERSION register (Interface, section
+Counter clear). The counters saturate within seconds and only rst_dsp_n
+cleared them, which also clears the adapted taps. The host can now clear
+them without a reset and read the count that each clear removed.
+
+Release 1.1 is made as a functional ECO on the routed layout of release 1.0,
+which stays buildable and unchanged. The RTL and test changes are patches
+that the build applies to a copy of the 1.0 sources. The copy is
+synthesized, and a scripted stage brings into the routed 1.0 database the
+fan-in cones of every register that is new or whose next state changed,
+removes the 1.0 gates that they replace, and places the new cells in free
+rows beside their logic with every other cell held in place. New registers
+join the scan chain of their own clock and hang on a leaf of their own tree.
+The stage also places spare cells in each band for later metal-only fixes,
+and holds each scan_out at 0 outside shift with an AND on scan_en. Only the
+changed nets are routed again. Every change lies in ungated logic, so the
+clock plan and its targets are those of release 1.0.
