@@ -327,7 +327,7 @@ diff -ruN a/rtl/settings_crossing.sv b/rtl/settings_crossing.sv
  );
  
    // The toggles take one synchronizer stage more than the far side's reset.
-@@ -52,7 +55,7 @@
+@@ -52,13 +55,14 @@
  
    // register side
    // offer and snapshot have no reset, so neither changes under a far reset
@@ -336,7 +336,14 @@ diff -ruN a/rtl/settings_crossing.sv b/rtl/settings_crossing.sv
    status_t   snapshot;
    logic      waiting;
    logic      start;
-@@ -82,7 +85,44 @@
+   logic      done;
+   logic      dirty;
+   logic      carrying;
++  logic [3:0] clear_request;
+ 
+   assign start = dsp_running && !waiting && acknowledge_reg == request;
+   assign done = dsp_running && waiting && acknowledge_reg == request;
+@@ -82,7 +86,42 @@
  
    always_ff @(posedge clk_reg) begin
      if (start) begin
@@ -348,8 +355,6 @@ diff -ruN a/rtl/settings_crossing.sv b/rtl/settings_crossing.sv
 +  // clear requests, taken by the next transfer to start
 +  // A transfer abandoned by a far reset leaves its requests to the next one, as
 +  // it does its settings writes, so a clear is lost only to rst_reg_n.
-+  logic [3:0] clear_request;
-+
 +  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
 +    if (!reg_rst_n) begin
 +      clear_request <= '0;
@@ -382,7 +387,7 @@ diff -ruN a/rtl/settings_crossing.sv b/rtl/settings_crossing.sv
      end
    end
  
-@@ -123,7 +163,7 @@
+@@ -123,7 +162,7 @@
          acknowledge <= 1'b0;
        end else if (load) begin
          acknowledge <= !acknowledge;
@@ -391,7 +396,7 @@ diff -ruN a/rtl/settings_crossing.sv b/rtl/settings_crossing.sv
        end
      end
    end
-@@ -134,6 +174,9 @@
+@@ -134,6 +173,9 @@
      end
    end
  
@@ -401,7 +406,7 @@ diff -ruN a/rtl/settings_crossing.sv b/rtl/settings_crossing.sv
    // rules
    offer_held_in_flight: assert property (@(posedge clk_reg) disable iff (!reg_rst_n)
      request != acknowledge_reg |=> $stable(offer));
-@@ -141,4 +184,13 @@
+@@ -141,4 +183,13 @@
    load_at_boundary: assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n)
      settings_load |-> $past(boundary));
  
