@@ -51,8 +51,9 @@ scan-flush-case: $(SCAN_FLUSH_NETLIST) $(SCAN_FLUSH_CHAINS)
 	  --top scan_flush_tb > $(SCAN_FLUSH_DIR)/case/scan_flush.log 2>&1; \
 	$(call simulation_failed_as_expected,$(SCAN_FLUSH_DIR)/case/scan_flush.log,$(SCAN_FLUSH_CASE)/expected.txt)
 
-# outputs known after each reset, on the RTL and the synthesized netlist
+# outputs known after each reset, on the RTL (RESET_KNOWN_RTL) and a netlist, the synthesized one by default
 RESET_KNOWN_NETLIST ?= $(SYNTH_NETLIST)
+RESET_KNOWN_RTL ?= $(RTL_FILES)
 RESET_KNOWN_DIR ?= $(BUILD)/reset_known
 RESET_KNOWN_BENCH := tests/reset_known/reset_known_tb.sv
 RESET_KNOWN_CASE := tests/cases/reset_known_unreset_register
@@ -60,7 +61,7 @@ RESET_KNOWN_PASSED = ^reset known: 1 passed, 0 failed$$
 
 reset-known: $(RESET_KNOWN_NETLIST)
 	@mkdir -p $(RESET_KNOWN_DIR)
-	@$(SIMULATE_CELLS) $(RTL_FILES) $(RESET_KNOWN_BENCH) --top reset_known_tb \
+	@$(SIMULATE_CELLS) $(RESET_KNOWN_RTL) $(RESET_KNOWN_BENCH) --top reset_known_tb \
 	  > $(RESET_KNOWN_DIR)/rtl.log 2>&1; \
 	$(call simulation_passed,$(RESET_KNOWN_DIR)/rtl.log,$(RESET_KNOWN_PASSED))
 	@$(SIMULATE_NETLIST) $(RESET_KNOWN_NETLIST) $(RESET_KNOWN_BENCH) --top reset_known_tb \
