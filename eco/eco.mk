@@ -66,7 +66,7 @@ eco-scan-flush eco-scan-flush-case: $(ECO_FINAL_DEF)
 
 eco-reset-known eco-reset-known-case: $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory $(subst eco-,,$@) RESET_KNOWN_NETLIST=$(ECO_FINAL)/$(TOP).v \
-	  RESET_KNOWN_DIR=$(ECO_CHECK_DIR)/reset_known RTL_FILES="$(ECO_RTL_FILES)"
+	  RESET_KNOWN_DIR=$(ECO_CHECK_DIR)/reset_known RESET_KNOWN_RTL="$(ECO_RTL_FILES)"
 
 eco-gds-check: $(ECO_FINAL_GDS)
 	$(GDS_PYTHON) scripts/check_gds.py $(ECO_FINAL_GDS) $(TOP)
