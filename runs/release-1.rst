@@ -65,3 +65,28 @@ same netlist gives 0 errors, so no other output is unknown.
 Release 1.0 is therefore not signed off by the project's checks: the miss is
 listed in signoff/pending. Release 1.1 gates each scan_out with scan_en, so
 that in functional mode scan_out is 0 as in the RTL.
+
+Release run after the routed-netlist checks
+-------------------------------------------
+
+``signoff run signoff/garonne_sic.toml --release`` was run again on the same
+1.0 layout at commit 030951e, after the bench gained its check of
+STATUS.pending and the configuration its sixth fault (crossing_drops_write),
+and the hand-off SDCs became stand-alone. 15 minutes.
+
+::
+
+  PASS  rebuilt      5 of 5 items passed, 3 s
+  PASS  bench        18 of 18 items passed, 27 s
+  PASS  equiv        6 of 6 items passed, 144 s
+  PASS  slack        42 of 42 items passed, 134 s
+  PASS  clocks       28 of 28 items passed, 268 s
+  PASS  drc          3 of 3 items passed, 855 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  faults       6 of 6 items passed, 47 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS garonne_sic: 32 passed; not applicable: frozen, levels
+
+The command passes release 1.0 unchanged. The project's reset check on the
+routed netlist still fails on scan_out, so release 1.0 stays listed in
+signoff/pending; release 1.1 carries the fix.

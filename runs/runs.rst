@@ -101,3 +101,63 @@ cell area without fill.
      - 0
      - 0.876
      - release-1.rst
+   * - routed-checks-1
+     - d86ffd5
+     - scan flush and reset check on the routed 1.0 netlist; reset check FAIL (scan_out)
+     - +0.623
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 0.876
+     - release-1.rst
+   * - eco1-1
+     - 193efdf
+     - ECO stage, release 1.1; routed, logic checks FAIL (equiv), reset check FAIL (scan_out)
+     - +0.589 (flow)
+     - 0
+     - +0.050
+     -
+     - 0
+     - 0.887
+     - eco1-1.rst
+   * - eco1-2
+     - 6ea240e
+     - ECO stage with scan_out gates; sign-off FAIL (equiv undecided, no record)
+     - +0.623
+     - 0
+     - +0.050
+     -
+     - 0
+     - 0.888
+     - eco1-1.rst
+   * - release-2
+     - 030951e
+     - release 1.0, PASS; reset check on the routed netlist FAIL (listed)
+     - +0.623
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 0.876
+     - release-1.rst
+   * - signoff-5
+     - 0387f2c
+     - both releases from an empty build folder; 1.0 PASS, 1.1 OPEN (equiv, listed); 1.1 reset step miscalled, passed when run again
+     - +0.623 / +0.623
+     - 0
+     - +0.050 / +0.050
+     - 0
+     - 0 / 0
+     - 0.876 / 0.888
+     - signoff-5.rst
+   * - release-3
+     - 0387f2c
+     - release run of 1.1: FAIL on equiv alone (listed), 32 passed
+     - +0.623
+     - 0
+     - +0.050
+     -
+     - 0
+     - 0.888
+     - signoff-5.rst

@@ -13,3 +13,17 @@ garonne_sic,setup_slack_ns,0.622973
 garonne_sic,synth_cells,46582
 garonne_sic,timed_endpoints,27804
 garonne_sic,wire_length_um,3.75524e+06
+garonne_sic_eco1,bench_update_cycles,4180
+garonne_sic_eco1,cell_area_um2,887768
+garonne_sic_eco1,core_area_um2,4.22474e+06
+garonne_sic_eco1,die_area_um2,4.31691e+06
+garonne_sic_eco1,excepted_endpoints,1308
+garonne_sic_eco1,exceptions,28
+garonne_sic_eco1,hold_slack_ns,0.05011
+garonne_sic_eco1,max_delays_ns,139.854
+garonne_sic_eco1,period_ns,8.474
+garonne_sic_eco1,power_mw,50.0923
+garonne_sic_eco1,setup_slack_ns,0.622782
+garonne_sic_eco1,synth_cells,46905
+garonne_sic_eco1,timed_endpoints,28270
+garonne_sic_eco1,wire_length_um,3.81575e+06
