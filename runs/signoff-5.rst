@@ -121,6 +121,9 @@ Release run of 1.1 (release-3)
 A release admits no open item, so the listed equiv fails it. Every other
 check passes, the recorded figures included.
 
+CI (``.ci/run`` from a fresh clone with an empty HOME) then passed all 21
+steps in 9 minutes at commit 1d1199a.
+
 Before and after
 ----------------
 
