@@ -60,3 +60,6 @@ report_checks -path_count 20 > $out_dir/paths.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 write_register_record -flat $out_dir/registers.tsv
 write_netlist -flat -paths $out_dir/garonne_sic.v
+
+# instances and their modules, for the release 1.1 reference
+write_netlist $out_dir/hierarchy.v

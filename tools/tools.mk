@@ -22,6 +22,8 @@ SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
 LAYOUT = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit
 # PROVE_EQUAL NETLIST STAGES WORK_DIR MAC_LANES FILE_LIST
 PROVE_EQUAL = tools/eqcheck.sh
+# PROVE_UNEQUAL takes the same words and passes only on a proved difference
+PROVE_UNEQUAL = tools/eqcheck_unequal.sh
 # SIMULATE takes the simulator's file list, model and top options
 SIMULATE = $(SIMULATOR) sim
 
