@@ -7,7 +7,7 @@ set -uo pipefail
 "$(dirname "$0")/eqcheck.sh" "$@"
 status=$?
 log=$3/eqcheck.log
-if [ "$status" -eq 1 ] && grep -q "Verdict: NOT EQUIVALENT" "$log"; then
+if [ "$status" -eq 1 ] && grep -q "Verdict: NOT-EQUIVALENT" "$log"; then
   echo "the equivalence step found the planted difference: $(grep -m1 'Verdict:' "$log" | sed 's/.*Verdict: //')"
   exit 0
 fi
