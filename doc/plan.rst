@@ -226,3 +226,28 @@ The stage also places spare cells in each band for later metal-only fixes,
 and holds each scan_out at 0 outside shift with an AND on scan_en. Only the
 changed nets are routed again. Every change lies in ungated logic, so the
 clock plan and its targets are those of release 1.0.
+
+The sign-off compares the routed 1.1 netlist with a reference netlist.
+Synthesis of the copy on its own rebuilds the whole design, and it builds
+logic that the patches do not touch, such as the equalizer's complex
+products, in another structure than release 1.0 did. The ECO keeps the 1.0
+gates there, and a comparison of two unlike multiplier structures does not
+finish. The reference therefore takes the gates, cell names and net names of
+release 1.0's synthesis in every instance whose module the patches leave
+unchanged, and the rest from the synthesis of the copy. The changed modules
+are garonne_sic, reg_port, sequencer, settings_crossing and symbol_fifo. The
+patches also add constants and types to garonne_pkg, and leave the settings
+type that eq_region reads as it was.
+
+Synthesis optimizes across module borders, so the 1.0 gates of a module do
+not have its RTL ports, and they cannot be read into the synthesis of the
+copy as fixed modules. The reference is instead assembled from the two flat
+netlists by a script. A net that crosses between the two parts is joined to
+a net of the other part that ABC's fraig proves equal to it, over registers,
+ports and macro and clock gate outputs. Where the other part has no equal
+net, or the join would close a combinational loop, the driving gate is
+copied from its own netlist. In the 1.1 reference 71 gates of the 1.0 top
+level are copied so, and the other 36,474 gates of the 30 unchanged
+instances and 10,451 gates of the copy's synthesis stand as written. The
+equivalence step then proves the reference equal to the 1.1 RTL, so the RTL,
+the reference and the layout are joined by proofs.

@@ -43,7 +43,7 @@ include flow/eco.mk
 ECO_CHECK_DIR := $(ECO_BUILD)/checks
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON) 2>/dev/null)
 ECO_SIGNOFF_PARASITICS := build/signoff/$(ECO_NAME)/parasitics
-ECO_SIGNOFF_STEPS := views-eco1 eco-signoff-run eco-equivalence eco-timing eco-clock-report-final eco-scan-flush eco-scan-flush-case \
+ECO_SIGNOFF_STEPS := views-eco1 eco-signoff-run eco-reference-equivalence eco-reference-case eco-equivalence eco-timing eco-clock-report-final eco-scan-flush eco-scan-flush-case \
   eco-reset-known eco-reset-known-case eco-floorplan-check eco-floorplan-check-case eco-gds-check
 
 .PHONY: eco-signoff eco-signoff-run eco-clock-report-final eco-scan-flush eco-scan-flush-case eco-reset-known \
@@ -52,7 +52,7 @@ ECO_SIGNOFF_STEPS := views-eco1 eco-signoff-run eco-equivalence eco-timing eco-c
 eco-signoff:
 	$(call run_steps,$(ECO_SIGNOFF_STEPS),$(ECO_BUILD)/signoff_summary.txt)
 
-eco-signoff-run: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+eco-signoff-run: $(ECO_REFERENCE) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 eco-clock-report-final: export CLOCK_REPORT_SPEF_SLOW := $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef

@@ -63,6 +63,44 @@ $(ECO_WORK)/patch.tsv: $(ECO_WORK)/inputs.sha
 	$(call eco_table,ECO_NETLIST_DB=$(ECO_START_DB),$(ECO_WORK)/start.tsv)
 	python3 scripts/eco_cones.py $(ECO_LIBERTY) $(ECO_WORK)/old.tsv $(ECO_WORK)/new.tsv $(ECO_WORK)/start.tsv $(ECO_WORK)
 
+# the sign-off's reference of release 1.1: the synthesis of the copy, with the gates, cell and net
+# names of release 1.0's synthesis in every instance whose module the patches leave unchanged
+ECO_REFERENCE_DIR := $(ECO_STAGE)/reference
+ECO_REFERENCE := $(ECO_REFERENCE_DIR)/$(TOP).v
+ECO_CHANGED_MODULES := $(sort $(shell sed -n 's|^+++ b/rtl/\([a-z_0-9]*\)\.sv.*|\1|p' $(ECO_PATCHES)))
+
+.PHONY: eco-reference eco-reference-equivalence
+
+eco-reference: $(ECO_REFERENCE)
+
+$(ECO_REFERENCE_DIR)/inputs.sha: $(ECO_WORK)/patch.tsv FORCE
+	$(call content_stamp,$(ECO_WORK)/inputs.sha $(ECO_SYNTH_DIR)/hierarchy.v scripts/eco_reference.py scripts/eco_cones.py,$(ECO_CHANGED_MODULES))
+
+$(ECO_REFERENCE): $(ECO_REFERENCE_DIR)/inputs.sha
+	python3 scripts/eco_reference.py $(ECO_LIBERTY) $(ECO_SYNTH_DIR)/hierarchy.v $(ECO_WORK)/old.tsv $(ECO_START_SYNTH) \
+	  $(ECO_WORK)/new.tsv $(ECO_SYNTH_NETLIST) $(ECO_REFERENCE_DIR) $(ECO_CHANGED_MODULES)
+
+# the reference against the copy's RTL, in functional mode
+eco-reference-equivalence: $(ECO_REFERENCE_DIR)/proof/passed
+
+$(ECO_REFERENCE_DIR)/proof/inputs.sha: $(ECO_REFERENCE) FORCE
+	$(call content_stamp,$(ECO_REFERENCE) $(ECO_SYNTH_DIR)/inputs.sha $(PROVE_EQUAL) tools/tools.mk,$(EQUIVALENCE_VERSION))
+
+$(ECO_REFERENCE_DIR)/proof/passed: $(ECO_REFERENCE_DIR)/proof/inputs.sha
+	@rm -f $@
+	$(PROVE_EQUAL) $(ECO_REFERENCE) $(ECO_SYNTH_DIR)/stages $(ECO_REFERENCE_DIR)/proof $(MAC_LANES) $(ECO_SYNTH_DIR)/files.txt
+	@touch $@
+
+# the proof must fail on a reference that takes reg_port, which the patches change, from release 1.0
+ECO_REFERENCE_CASE := $(ECO_REFERENCE_DIR)/case
+
+.PHONY: eco-reference-case
+eco-reference-case: $(ECO_WORK)/patch.tsv
+	python3 scripts/eco_reference.py $(ECO_LIBERTY) $(ECO_SYNTH_DIR)/hierarchy.v $(ECO_WORK)/old.tsv $(ECO_START_SYNTH) \
+	  $(ECO_WORK)/new.tsv $(ECO_SYNTH_NETLIST) $(ECO_REFERENCE_CASE) $(filter-out reg_port,$(ECO_CHANGED_MODULES))
+	$(PROVE_UNEQUAL) $(ECO_REFERENCE_CASE)/$(TOP).v $(ECO_SYNTH_DIR)/stages $(ECO_REFERENCE_CASE)/proof $(MAC_LANES) \
+	  $(ECO_SYNTH_DIR)/files.txt
+
 # the stage: patch, placement, clock, scan, spares, routing, repair, fill and the final files
 eco-layout: $(ECO_FINAL_DEF)
 
@@ -116,7 +154,7 @@ eco-picture: $(ECO_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_FILE=$(ECO_FINAL)/layout.png PICTURE_WIDTH=960 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
 
-eco-slack: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+eco-slack: $(ECO_REFERENCE) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 	signoff run $(ECO_CONFIG) --only slack,electrical --out $(ECO_STAGE)/signoff-slack
 
 eco-checks:

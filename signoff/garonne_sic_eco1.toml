@@ -22,7 +22,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [files]
-synth = "build/garonne_sic_eco1/synth/garonne_sic.v"
+synth = "build/garonne_sic_eco1/reference/garonne_sic.v"
 def = "build/garonne_sic_eco1/final/garonne_sic.def"
 gds = "build/garonne_sic_eco1/final/garonne_sic.gds"
 
