@@ -52,6 +52,23 @@ read_sdc -read_dir /opt/signoff $sdc
 # the regional gates and the forwarded clock buffer stay as instantiated
 set_dont_touch [get_cells {u_cg_filter u_cg_update u_cg_equalizer u_rec_clk_out}]
 
+# clock gates inferred on shared enables, where a derivative asks for them: SYNTH_CLOCK_GATES holds the
+# cell, the fewest bits that share an enable, the most behind one gate and a file of registers or
+# instances that get none, one a line, with a reason after the name
+if {[info exists ::env(SYNTH_CLOCK_GATES)] && $::env(SYNTH_CLOCK_GATES) ne ""} {
+  lassign $::env(SYNTH_CLOCK_GATES) gate_cell least_bits most_bits except_file
+  unset_dont_use $gate_cell
+  set except {}
+  set list [open $except_file]
+  foreach line [split [read $list] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      lappend except [lindex [string trim $line] 0]
+    }
+  }
+  close $list
+  set_clock_gating -cells $gate_cell -min_bits $least_bits -max_bits $most_bits -except $except
+}
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
