@@ -29,6 +29,12 @@ all: synth
 
 include tools/tools.mk
 
+# a derivative's settings: FLOW_VARIANT names flow/variant_NAME.tcl, which follows flow/settings.tcl,
+# and SYNTH_CLOCK_GATES the clock gates that synthesis infers (tools/synth.tcl)
+FLOW_VARIANT ?=
+SYNTH_CLOCK_GATES ?=
+export FLOW_VARIANT SYNTH_CLOCK_GATES
+
 DESIGN_JSON := design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 ifeq ($(RTL_FILES),)
@@ -103,7 +109,7 @@ proofs-case:
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,MAC_LANES=$(MAC_LANES) $(SYNTHESIS_VERSION))
+	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(lastword $(SYNTH_CLOCK_GATES)),MAC_LANES=$(MAC_LANES) $(SYNTHESIS_VERSION) $(SYNTH_CLOCK_GATES))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@rm -rf $(SYNTH_STAGES)
@@ -123,6 +129,7 @@ include flow/cts.mk
 include flow/route.mk
 include tools/sim.mk
 include eco/eco.mk
+include flow/lp.mk
 
 # equivalence of the placed and stitched netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
@@ -141,7 +148,8 @@ early: $(PLACED_DEF)
 
 # whole sign-off: the layout and its views, the command on the routed design, then the project's own
 # checks; the views come first, since the command proves the committed ones equal to them.
-SIGNOFF_STEPS := rc-check views signoff-run final-timing clock-report-final scan-flush-routed scan-flush-routed-case \
+SIGNOFF_STEPS := rc-check views signoff-run power-breakdown power-breakdown-case final-timing clock-report-final \
+  scan-flush-routed scan-flush-routed-case \
   reset-known-routed reset-known-routed-case floorplan-check gds-check clock-report-case clock-report-enable-case \
   route-overflow-case model-check-views-case handoff-sdc-check-case
 
@@ -188,6 +196,38 @@ if grep -q '^OPEN' $(2); then echo "open, as signoff/pending lists them:"; \
   grep '^OPEN' $(2) | while read -r result step rest; do grep "^$$step " signoff/pending; done; fi; \
 exit $$status
 endef
+
+# power of a signed-off release by cell role, unit and region, from the sign-off's power outputs and the
+# release's routed netlist; POWER_NAME is the release's sign-off configuration, garonne_sic for 1.0
+POWER_NAME ?= $(TOP)
+POWER_SIGNOFF = build/signoff/$(POWER_NAME)
+POWER_NETLIST = build/$(POWER_NAME)/final/$(TOP)_physical.v
+POWER_DIR = build/$(POWER_NAME)/power
+POWER_CASE := tests/cases/power_breakdown
+.PHONY: power-breakdown power-breakdown-case
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --out $(POWER_DIR)
+
+# the script must fail on a power row that it cannot parse, on an instance that no rule names and on
+# role sums away from the sign-off's total; each fault is a sed script for the power table and the netlist
+power-breakdown-case:
+	@rm -rf $(POWER_DIR)-case && mkdir -p $(POWER_DIR)-case
+	@while read -r fault expected; do \
+	  work=$(POWER_DIR)-case/$$fault; \
+	  sed -f $(POWER_CASE)/$$fault.sed $(POWER_SIGNOFF)/power/instances.tsv > $$work.tsv || exit 1; \
+	  sed -f $(POWER_CASE)/$$fault.sed $(POWER_NETLIST) > $$work.v || exit 1; \
+	  if cmp -s $$work.tsv $(POWER_SIGNOFF)/power/instances.tsv; then \
+	    echo "power-breakdown-case: $$fault changed nothing"; exit 1; \
+	  fi; \
+	  if python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --netlist $$work.v --instances $$work.tsv \
+	      --out $$work > $$work.log 2>&1; then \
+	    echo "power-breakdown-case: $$fault passed"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expected" $$work.log || \
+	    { echo "power-breakdown-case: $$fault failed without '$$expected'"; cat $$work.log; exit 1; }; \
+	done < $(POWER_CASE)/expected.txt
+	@echo "power-breakdown-case: the script fails on every planted fault"
 
 # continuous integration
 CI_STEPS := vectors-check model-check rtl-lint bench proofs proofs-case rc-check route-overflow-case synth \

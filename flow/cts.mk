@@ -40,7 +40,7 @@ clock-report: $(CTS_DEF)
 
 # on the routed layout the report reads the sign-off's own extraction, which make signoff runs first;
 # the flow's extraction has no via resistance and read 0.7 ns less insertion at the slow corner
-SIGNOFF_PARASITICS := build/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS := build/signoff/$(notdir $(BUILD))/parasitics
 clock-report-final: export CLOCK_REPORT_SPEF_SLOW := $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 clock-report-final: export CLOCK_REPORT_SPEF_FAST := $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 clock-report-final: $(FINAL_DEF)

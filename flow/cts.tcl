@@ -236,7 +236,6 @@ proc move_loads {loads net} {
 
 set trunk_cells {}
 set trunk_nets {}
-set trunk_buffer sg13g2_buf_16
 set trunk_segment 400.0
 
 # clk_dsp trunk from the south pin up the centre line to the gate cluster
@@ -482,12 +481,10 @@ proc build_spine {net region} {
   }
 }
 
-set spine_driver sg13g2_buf_16
 set spine_sinks_per_tap 150
 set spine_height_weight 3.0
 set spine_group_height 250.0
 set spine_group_span 700.0
-set spine_tap sg13g2_buf_16
 # memory clock pins leave the regional nets while the trees are built, and are hung later on leaf
 # nets of their own region, beside registers of the region's middle arrival
 set memory_pins {}
@@ -522,17 +519,26 @@ foreach inst [concat $trunk_cells $spine_cells [list $forward] $gates] {
 # trunk and spine buffers stay as placed; their nets stay free, since the branch ends are roots of trees
 set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 
-# trees under the spine taps, both clk_rec branches and the small clocks
-set tree_nets [concat [lmap net $tap_nets { $net getName }] [list [$west_net getName] [$east_net getName] \
-  [[port_net clk_fe] getName] [[port_net clk_reg] getName]]]
+# trees under the spine taps, both clk_rec branches and the small clocks; the taps' trees take their
+# own buffer list where the settings give one
+set tap_tree_nets [lmap net $tap_nets { $net getName }]
+set other_tree_nets [list [$west_net getName] [$east_net getName] [[port_net clk_fe] getName] [[port_net clk_reg] getName]]
 set tool_arguments {}
 if {[info exists ::env(CTS_TOOL_ARGS)]} {
   set tool_arguments $::env(CTS_TOOL_ARGS)
 }
-clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
-  {*}$tool_arguments
+if {$tap_tree_buffers eq $tree_buffers && $tap_tree_root_buffer eq $tree_root_buffer} {
+  set tree_calls [list [list [concat $tap_tree_nets $other_tree_nets] $tree_root_buffer $tree_buffers]]
+} else {
+  set tree_calls [list [list $tap_tree_nets $tap_tree_root_buffer $tap_tree_buffers] \
+    [list $other_tree_nets $tree_root_buffer $tree_buffers]]
+}
+foreach call $tree_calls {
+  lassign $call nets root buffers
+  clock_tree_synthesis -clk_nets $nets -root_buf $root -buf_list $buffers \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
+    {*}$tool_arguments
+}
 
 proc join_regions {} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -542,7 +548,7 @@ proc join_regions {} {
   }
 }
 
-# register and macro clock pins below a net of the tree
+# register and macro clock pins below a net of the tree, also behind clock gates that synthesis inferred
 proc tree_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -550,7 +556,7 @@ proc tree_sinks {net} {
     set nets [lassign $nets net]
     foreach iterm [net_loads $net] {
       set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
+      if {[is_buffer $inst] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
         lappend nets [output_net $inst]
       } elseif {[is_register $inst] || [is_macro $inst]} {
         lappend sinks $iterm
@@ -634,6 +640,34 @@ foreach inst [$block getInsts] {
     put_cell $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   }
 }
+# a clock gate that synthesis inferred takes the place of the last tree level above its registers: its
+# clock pin moves from the leaf net to the net that feeds the leaf's buffer, where that net has room
+# under the fanout limit, so that its registers arrive with the region's other registers
+set regional_names [lmap gate $gates { $gate getName }]
+set inferred_moved 0
+set inferred_kept {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || [$inst getName] in $regional_names} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_driver [net_driver [$clock_pin getNet]]
+  set leaf_buffer [expr {$leaf_driver eq "" ? "" : [$leaf_driver getInst]}]
+  if {$leaf_buffer eq "" || ![is_buffer $leaf_buffer] || $leaf_buffer in $spine_cells || $leaf_buffer in $trunk_cells} {
+    lappend inferred_kept [$inst getName]
+    continue
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if {[llength [net_loads $parent]] >= 8} {
+    lappend inferred_kept [$inst getName]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  incr inferred_moved
+}
+puts "inferred clock gates: $inferred_moved moved up one tree level, [llength $inferred_kept] left on their leaf nets"
+
 join_regions
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -881,6 +915,8 @@ puts $summary [format "memory_input_hold_ns %.3f" $memory_hold]
 puts $summary "memory_delay_cells [llength $delay_cells]"
 puts $summary "balance_cells [llength $balance_cells]"
 puts $summary "memory_clocks_outside_range $memory_outside"
+puts $summary "inferred_gates_moved_up $inferred_moved"
+puts $summary "inferred_gates_on_leaves [llength $inferred_kept]"
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/cts_hold.rpt

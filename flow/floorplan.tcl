@@ -176,9 +176,35 @@ proc spread_pins {pattern low high y} {
     incr index
   }
 }
-spread_pins fe_* [expr {$centre - 250}] [expr {$centre + 250}] [expr {$y1 + $y0 - 0.36}]
-spread_pins sym_* [expr {$centre - 250}] [expr {$centre - 10}] 0.36
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1.0
+# a derivative keeps the pins of the release that it replaces: each signal pin goes where the table of
+# that layout puts it (name, layer, centre and size in um), and no pin may be left over
+if {[info exists ::env(FLOORPLAN_PINS)] && $::env(FLOORPLAN_PINS) ne ""} {
+  set table [open $::env(FLOORPLAN_PINS)]
+  set placed 0
+  foreach line [split [read $table] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line \t] name layer x y pin_width pin_height
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: pin $name of $::env(FLOORPLAN_PINS) is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+    set given($name) 1
+    incr placed
+  }
+  close $table
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![info exists given([$bterm getName])]} {
+      error "floorplan: port [$bterm getName] has no place in $::env(FLOORPLAN_PINS)"
+    }
+  }
+  puts "pins: $placed placed as $::env(FLOORPLAN_PINS) gives them"
+} else {
+  spread_pins fe_* [expr {$centre - 250}] [expr {$centre + 250}] [expr {$y1 + $y0 - 0.36}]
+  spread_pins sym_* [expr {$centre - 250}] [expr {$centre - 10}] 0.36
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1.0
+}
 
 # regional gates together at the centre of the update channel
 set channel_bottom [expr {$lower_y + $height(u_res3) + $macro_halo}]

@@ -5,9 +5,12 @@ PLACED_DB := $(BUILD)/place/$(TOP).odb
 SCAN_CHAINS := $(BUILD)/place/scan_chains.tsv
 PLACED_PICTURE := runs/placed.png
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/trace.tcl flow/parasitics.tcl flow/rc.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/trace.tcl flow/parasitics.tcl flow/rc.tcl \
+  $(if $(FLOW_VARIANT),flow/variant_$(FLOW_VARIANT).tcl)
 FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_RESULTS=$(BUILD) \
-  FLOW_THREADS=$(LAYOUT_THREADS)
+  FLOW_THREADS=$(LAYOUT_THREADS) FLOORPLAN_PINS=$(FLOORPLAN_PINS)
+# a table of pins to keep (scripts/def_pins.py); without one the floorplan places them by interface
+FLOORPLAN_PINS ?=
 
 .PHONY: floorplan place picture floorplan-check floorplan-check-case rc rc-check
 
@@ -38,7 +41,7 @@ endef
 floorplan: $(FLOORPLAN_DB)
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl tools/tools.mk,$(LAYOUT_VERSION))
+	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl tools/tools.mk $(FLOORPLAN_PINS),$(LAYOUT_VERSION))
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
 	$(call layout_stage,floorplan)

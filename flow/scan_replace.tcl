@@ -109,9 +109,29 @@ foreach inst $registers {
   incr swapped
 }
 
+# clock gates that synthesis inferred come with their test enable tied off; scan shift must open them
+set opened 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+  if {$driver ne "" && [string match sg13g2_tielo [[[$driver getInst] getMaster] getName]]} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable_net
+    if {[llength [net_loads $net]] == 0} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+    incr opened
+  }
+}
+
 set report [open $stage_dir/scan_plain.txt w]
 foreach inst $plain {
   puts $report "[$inst getName]\t$reason([$inst getName])"
 }
 close $report
-puts "scan: $swapped registers swapped, [llength $plain] kept plain"
+puts "scan: $swapped registers swapped, [llength $plain] kept plain, $opened clock gates on $scan_enable"

@@ -115,6 +115,21 @@ foreach key [lsort [array names chains_of]] {
     set out [$block findBTerm "scan_out\[$chain\]"]
     set old [$out getNet]
     $out disconnect
+    if {$scan_out_gate ne ""} {
+      # scan_out held low outside shift, where the last register of a chain may have no reset
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+      set gated [odb::dbNet_create $block scan_out_gate_${chain}_net]
+      [$gate findITerm A] connect $from
+      [$gate findITerm B] connect [[$block findBTerm $scan_enable] getNet]
+      [$gate findITerm X] connect $gated
+      set pin [$out getBBox]
+      set core [$block getCoreArea]
+      set width [[$gate getMaster] getWidth]
+      $gate setLocation [expr {max([$core xMin], min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - $width))}] \
+        [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - [[$gate getMaster] getHeight]))}]
+      $gate setPlacementStatus PLACED
+      set from $gated
+    }
     $out connect $from
     if {$old ne "NULL"} {
       remove_unloaded $old

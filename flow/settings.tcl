@@ -101,6 +101,8 @@ set scan_chains {
   7 clk_rec {}
 }
 set scan_enable scan_en
+# a cell that holds each scan_out at 0 outside shift (an AND with scan_en); none in release 1.0
+set scan_out_gate ""
 set scan_stripe_height 30.0
 
 # placement
@@ -109,3 +111,17 @@ set enable_fence_side 40.0
 # cells spread to half the free area at most: at 0.6 the update channel packed its corners beside the
 # residual gaps, where data from the gaps turns along the channel, and the global route overflowed there
 set place_density 0.5
+
+# clock trees
+set trunk_buffer sg13g2_buf_16
+set spine_driver sg13g2_buf_16
+set spine_tap sg13g2_buf_16
+set tree_root_buffer sg13g2_buf_8
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tap_tree_root_buffer $tree_root_buffer
+set tap_tree_buffers $tree_buffers
+
+# a derivative's own settings follow and replace those above
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file join [file dirname [info script]] variant_$::env(FLOW_VARIANT).tcl]
+}

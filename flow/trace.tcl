@@ -46,7 +46,8 @@ proc input_port {net} {
   return ""
 }
 
-# clock port and regional gate behind a register's clock pin
+# clock port and regional gate behind a register's clock pin; the regional gate is the gate nearest
+# the port, since a register may also sit behind a gate of its own
 proc clock_of {inst} {
   set gate ""
   set net [[$inst findITerm CLK] getNet]
@@ -61,9 +62,7 @@ proc clock_of {inst} {
     }
     set cell [$driver getInst]
     if {[is_clock_gate $cell]} {
-      if {$gate eq ""} {
-        set gate [$cell getName]
-      }
+      set gate [$cell getName]
       set net [[$cell findITerm CLK] getNet]
     } elseif {[is_buffer $cell]} {
       set net [[$cell findITerm A] getNet]
