@@ -43,8 +43,12 @@ include flow/eco.mk
 ECO_CHECK_DIR := $(ECO_BUILD)/checks
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON) 2>/dev/null)
 ECO_SIGNOFF_PARASITICS := build/signoff/$(ECO_NAME)/parasitics
-ECO_SIGNOFF_STEPS := views-eco1 eco-signoff-run eco-reference-equivalence eco-reference-case eco-equivalence eco-timing eco-clock-report-final eco-scan-flush eco-scan-flush-case \
+ECO_SIGNOFF_STEPS := views-eco1 eco-signoff-run eco-power-breakdown eco-reference-equivalence eco-reference-case eco-equivalence eco-timing eco-clock-report-final eco-scan-flush eco-scan-flush-case \
   eco-reset-known eco-reset-known-case eco-floorplan-check eco-floorplan-check-case eco-gds-check
+
+.PHONY: eco-power-breakdown
+eco-power-breakdown:
+	$(MAKE) --no-print-directory power-breakdown POWER_NAME=$(ECO_NAME)
 
 .PHONY: eco-signoff eco-signoff-run eco-clock-report-final eco-scan-flush eco-scan-flush-case eco-reset-known \
   eco-reset-known-case eco-floorplan-check-case eco-gds-check
