@@ -9,8 +9,12 @@ CLOCK_CASE := tests/cases/clock_moved_gate
 CLOCK_CASE_DIR := $(BUILD)/clock-case
 ENABLE_CASE := tests/cases/gate_enable_faults
 ENABLE_CASE_DIR := $(BUILD)/enable-case
+INFERRED_CASE := tests/cases/inferred_gate_faults
+INFERRED_CASE_DEF := $(CTS_DEF)
+INFERRED_CASE_DIR := $(BUILD)/inferred-case
 
-.PHONY: cts clock-report clock-report-final clock-report-case clock-report-enable-case
+.PHONY: cts clock-report clock-report-final clock-report-case clock-report-enable-case \
+  clock-report-inferred-case
 
 cts: $(CTS_DEF)
 
@@ -79,3 +83,23 @@ clock-report-enable-case: $(CTS_DEF)
 	    { echo "clock-report-enable-case: the report failed without naming '$$expected'"; exit 1; }; \
 	done < $(ENABLE_CASE)/expected.txt
 	@echo "clock-report-enable-case: the broken gate enables fail the report"
+
+# the report must fail on the release 1.1-lp tree with one inferred gate hung a stage lower, one gate
+# enable behind a delay chain, one enable unconnected and one gate in the ungated tree, and name each
+# line of the case's expected.txt; it runs on the 1.1-lp layout (make lp-clock-report-inferred-case), since
+# those of 1.0 and 1.1 have no inferred gates
+clock-report-inferred-case: $(INFERRED_CASE_DEF)
+	@mkdir -p $(INFERRED_CASE_DIR)
+	@CASE_DEF=$(INFERRED_CASE_DEF) CASE_OUT=$(INFERRED_CASE_DIR)/broken_gates.def \
+	  $(OPENROAD) -no_init -no_splash -exit $(INFERRED_CASE)/break_gates.tcl > $(INFERRED_CASE_DIR)/break_gates.log 2>&1
+	@rm -f $(INFERRED_CASE_DIR)/clock_report.txt
+	@if CLOCK_REPORT_DEF=$(INFERRED_CASE_DIR)/broken_gates.def CLOCK_REPORT_OUT=$(INFERRED_CASE_DIR)/clock_report.txt \
+	    CLOCK_REPORT_TOOL=$(OPENROAD) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
+	    > $(INFERRED_CASE_DIR)/report.log 2>&1; then \
+	  echo "clock-report-inferred-case: the report passed the broken inferred gates"; exit 1; \
+	fi
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(INFERRED_CASE_DIR)/clock_report.txt || \
+	    { echo "clock-report-inferred-case: the report failed without naming '$$expected'"; exit 1; }; \
+	done < $(INFERRED_CASE)/expected.txt
+	@echo "clock-report-inferred-case: the broken inferred gates fail the report"

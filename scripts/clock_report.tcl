@@ -14,6 +14,10 @@ set gated_share_limit 0.80
 set rec_insertion_limit 2.7
 set rec_skew_limit 0.5
 set regional_gates {u_cg_filter u_cg_update u_cg_equalizer}
+set planned_insertion 2.75
+# half the smallest inferred gate delay at the fast corner (about 0.1 ns), so a gate that adds a stage
+# leaves the range, while the few tens of picoseconds that leaf balancing leaves do not fail
+set inferred_range_tolerance 0.05
 
 proc fail {message} {
   puts stderr "clock report: $message"
@@ -48,21 +52,23 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate4sd[1-3]_1)$} [[$inst getMaster] getName]]
 }
 
-# sinks behind a port: {pin inverted gate} for registers and macros, ports reached through buffers
+# sinks behind a port: {pin inverted gate inferred} for registers and macros, ports reached through
+# buffers; gate is the clock gate nearest the port, which sets the region, and inferred is the innermost
+# gate below it that is no regional gate, or empty
 proc trace_clock {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "clock port $port is missing or unconnected"
   }
   set sinks {}
-  set work [list [list [$bterm getNet] 0 ""]]
+  set work [list [list [$bterm getNet] 0 {}]]
   while {[llength $work] > 0} {
     set work [lassign $work item]
-    lassign $item net inverted gate
+    lassign $item net inverted gates
     lappend ::clock_nets $net
     foreach other [$net getBTerms] {
       if {[$other getIoType] eq "OUTPUT"} {
-        lappend sinks [list port:[$other getName] $inverted $gate]
+        lappend sinks [list port:[$other getName] $inverted {*}[sink_gates $gates]]
       }
     }
     foreach iterm [net_loads $net] {
@@ -72,17 +78,18 @@ proc trace_clock {port} {
       if {[is_repeater $inst]} {
         set next [output_net $inst]
         if {$next ne "NULL"} {
-          lappend work [list $next [expr {$inverted ^ [is_inverter $inst]}] $gate]
+          lappend work [list $next [expr {$inverted ^ [is_inverter $inst]}] $gates]
         }
       } elseif {[is_clock_gate $inst] && $pin eq "CLK"} {
+        lappend ::clock_gates_reached [list [$inst getName] $port $inverted $gates]
         set next [[$inst findITerm GCLK] getNet]
         if {$next ne "NULL"} {
-          lappend work [list $next $inverted [$inst getName]]
+          lappend work [list $next $inverted [concat $gates [list [$inst getName]]]]
         }
       } elseif {[is_register $inst] && $pin eq "CLK"} {
-        lappend sinks [list $name $inverted $gate]
+        lappend sinks [list $name $inverted {*}[sink_gates $gates]]
       } elseif {[[$inst getMaster] isBlock] && [regexp {^[AB]_CLK$} $pin]} {
-        lappend sinks [list $name $inverted $gate]
+        lappend sinks [list $name $inverted {*}[sink_gates $gates]]
       } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
         # an antenna diode only loads the net
       } else {
@@ -91,6 +98,14 @@ proc trace_clock {port} {
     }
   }
   return $sinks
+}
+
+proc sink_gates {gates} {
+  set inner [lindex $gates end]
+  if {$inner ne "" && [region_of $inner] in $::regional_gates} {
+    set inner ""
+  }
+  return [list [lindex $gates 0] $inner]
 }
 
 proc region_of {gate} {
@@ -104,6 +119,7 @@ proc region_of {gate} {
 
 # one mode at one corner: read the layout, time it and write the arrivals
 set clock_nets {}
+set clock_gates_reached {}
 
 proc measure {mode corner def figures} {
   global root tech_lef cell_lef sram_dir sram_masters cell_lib sram_corner regional_gates
@@ -181,7 +197,7 @@ proc measure {mode corner def figures} {
   # sinks of every clock
   foreach port {clk_dsp clk_rec clk_fe clk_reg} {
     foreach sink [trace_clock $port] {
-      lassign $sink name inverted gate
+      lassign $sink name inverted gate inferred
       if {[string match port:* $name]} {
         set pin [sta::find_pin [string range $name 5 end]]
         set kind port
@@ -201,10 +217,28 @@ proc measure {mode corner def figures} {
       } else {
         set group all
       }
-      puts $out [list sink $port $group $kind $name [arrival $pin $inverted max] [arrival $pin $inverted min]]
+      puts $out [list sink $port $group $kind $name [arrival $pin $inverted max] [arrival $pin $inverted min] \
+        $inferred]
     }
   }
+
+  # inferred gates: the region of the gate nearest the port above each, or the clock where there is none
+  set inferred_gates {}
+  foreach item $::clock_gates_reached {
+    lassign $item gate port inverted above
+    if {[region_of $gate] in $regional_gates} {
+      continue
+    }
+    set region [expr {$port eq "clk_dsp" ? "ungated" : $port}]
+    if {$port eq "clk_dsp" && [llength $above] > 0} {
+      set region [region_of [lindex $above 0]]
+    }
+    set clock_pin [get_pins $gate/CLK]
+    puts $out [list inferred $gate $region [arrival $clock_pin $inverted max] [arrival $clock_pin $inverted min]]
+    lappend inferred_gates $gate
+  }
   gate_enable_measure $out $mode
+  inferred_enable_measure $out $mode $inferred_gates
   close $out
 
   # extracted wires exist only on a routed layout
@@ -297,7 +331,10 @@ foreach mode $modes {
     array unset late
     array unset early
     array unset registers
+    array unset behind
+    array unset others
     set sinks {}
+    set inferred_gates {}
     set file [open $work/$mode.$corner.tcl]
     while {[gets $file record] >= 0} {
       switch [lindex $record 0] {
@@ -316,8 +353,14 @@ foreach mode $modes {
         enable {
           gate_enable_record $key [lrange $record 1 end]
         }
+        inferred {
+          lappend inferred_gates [lrange $record 1 end]
+        }
+        inferred_enable {
+          lappend inferred_enables($key) [lrange $record 1 end]
+        }
         sink {
-          lassign [lrange $record 1 end] clock group kind name at_late at_early
+          lassign [lrange $record 1 end] clock group kind name at_late at_early inferred
           lappend late($clock,$group) $at_late
           lappend early($clock,$group) $at_early
           lappend late($clock) $at_late
@@ -325,6 +368,11 @@ foreach mode $modes {
           lappend sinks [list $clock $group $kind $name $at_late $at_early]
           if {$kind eq "register"} {
             lappend registers($clock,$group) $name
+            if {$inferred ne ""} {
+              lappend behind($inferred) $at_late
+            } elseif {$clock eq "clk_dsp"} {
+              lappend others($group) $at_late
+            }
           }
         }
         default {
@@ -364,6 +412,12 @@ foreach mode $modes {
       line "clk_dsp: %d registers, %d behind a regional gate (%.1f %%), %d macro clock pins; trunk of %d cells" \
         $total $gated [expr {100 * $share}] \
         [llength [lsearch -all -index 2 [lsearch -all -inline -index 0 $sinks clk_dsp] macro]] $trunk_count
+      if {[llength $inferred_gates] == 0} {
+        line "clk_dsp: no inferred clock gates"
+      } else {
+        line "clk_dsp: %d inferred clock gates, with %d registers" \
+          [llength $inferred_gates] [llength [concat {*}[lmap name [array names behind] { set behind($name) }]]]
+      }
       line "clk_rec: %d registers in the west half and %d in the east, %s" \
         [llength $registers(clk_rec,west)] [llength $registers(clk_rec,east)] \
         [expr {[info exists late(clk_rec,forwarded)] ? "rec_clk_out forwarded" : "no forwarded clock"}]
@@ -388,6 +442,39 @@ foreach mode $modes {
     check [expr {$dsp_skew <= $dsp_skew_limit}] [format "%s: clk_dsp skew %.3f ns over %.1f" $key $dsp_skew $dsp_skew_limit]
     check [expr {$gate_spread <= $gate_spread_limit}] \
       [format "%s: gate clock pins %.3f ns apart, over %.3f" $key $gate_spread $gate_spread_limit]
+    set detail($key,dsp) [list $dsp_insertion $dsp_skew]
+
+    # inferred gates: their registers within the range of their region's other registers
+    set detail($key,inferred) {}
+    foreach item $inferred_gates {
+      lassign $item gate region at_late at_early
+      set own [expr {[info exists behind($gate)] ? $behind($gate) : {}}]
+      set rest [expr {[info exists others($region)] ? $others($region) : {}}]
+      set row [list $gate $region $at_late [llength $own] "" "" "" ""]
+      if {[llength $own] > 0} {
+        lset row 4 [minimum $own]
+        lset row 5 [maximum $own]
+      }
+      if {[llength $rest] > 0} {
+        lset row 6 [minimum $rest]
+        lset row 7 [maximum $rest]
+      }
+      if {$region ni $regional_gates} {
+        check 0 "$key: inferred gate $gate is not behind a regional gate ($region)"
+      } elseif {[llength $own] == 0} {
+        check 0 "$key: inferred gate $gate clocks no register"
+      } elseif {[llength $rest] == 0} {
+        check 0 "$key: $region has no registers outside its inferred gates to compare $gate with"
+      } else {
+        check [expr {[minimum $own] >= [minimum $rest] - $inferred_range_tolerance}] \
+          [format "%s: %s registers clocked %.3f ns before the earliest other register of %s" $key $gate \
+            [expr {[minimum $rest] - [minimum $own]}] $region]
+        check [expr {[maximum $own] <= [maximum $rest] + $inferred_range_tolerance}] \
+          [format "%s: %s registers clocked %.3f ns after the latest other register of %s" $key $gate \
+            [expr {[maximum $own] - [maximum $rest]}] $region]
+      }
+      lappend detail($key,inferred) $row
+    }
 
     # clk_rec
     set rec_registers [concat $late(clk_rec,west) $late(clk_rec,east)]
@@ -516,6 +603,103 @@ foreach name [lsort [lmap item [array names detail "$first_key,macro,*"] { linde
 }
 
 gate_enable_report $keys
+
+# inferred gates, one row for each mode whose enables are timed
+proc signed {value} {
+  if {$value eq ""} {
+    return -
+  }
+  return [format %+.3f $value]
+}
+
+set inferred_names [lsort -dictionary [lmap item $detail($first_key,inferred) { lindex $item 0 }]]
+if {[llength $inferred_names] > 0} {
+  line ""
+  line "inferred clock gates: late arrival at the clock pin, at the gate's own registers and at the region's"
+  line "other registers (min / max), which the own registers may leave by %.3f ns at most; enable slack at" \
+    $inferred_range_tolerance
+  line "the GATE pin against the gate's clock pin"
+  line "%-42s %-15s %4s  %-11s %-7s %-13s %-13s %-7s %s" gate region regs mode/corner clock registers \
+    others setup hold
+  foreach key $keys {
+    set worst($key,setup) ""
+    set worst($key,hold) ""
+  }
+  foreach name $inferred_names {
+    set shown 0
+    foreach key $keys {
+      if {[lindex $key 0] ni $gate_enable_modes} {
+        continue
+      }
+      set item [lsearch -inline -exact -index 0 $detail($key,inferred) $name]
+      if {[llength $item] == 0} {
+        check 0 "$key: no figures of inferred gate $name"
+        continue
+      }
+      lassign $item gate region at count own_low own_high rest_low rest_high
+      set slacks {}
+      foreach check {setup hold} {
+        set records {}
+        if {[info exists inferred_enables($key)]} {
+          set records [lsearch -all -inline -exact -index 1 \
+            [lsearch -all -inline -exact -index 0 $inferred_enables($key) $name] $check]
+        }
+        if {[llength $records] != 1} {
+          lappend slacks "no figures"
+          check 0 "$key: $name enable $check has [llength $records] records, not one"
+          continue
+        }
+        set record [lindex $records 0]
+        if {[lindex $record 2] ne "ok"} {
+          lappend slacks "not timed"
+          check 0 "$key: $name enable $check not timed: [lindex $record 3]"
+          continue
+        }
+        set slack [lindex $record end]
+        lappend slacks [format %+.3f $slack]
+        if {$worst($key,$check) eq "" || $slack < $worst($key,$check)} {
+          set worst($key,$check) $slack
+        }
+        check [expr {$slack >= 0.0}] [format "%s: %s enable %s slack %.3f ns" $key $name $check $slack]
+      }
+      set own_range [expr {$own_low eq "" ? "-" : [format "%.3f %.3f" $own_low $own_high]}]
+      set rest_range [expr {$rest_low eq "" ? "-" : [format "%.3f %.3f" $rest_low $rest_high]}]
+      set label [expr {$shown ? [list "" "" ""] : [list $name $region $count]}]
+      line "%-42s %-15s %4s  %-11s %-7.3f %-13s %-13s %-7s %s" {*}$label $key $at $own_range $rest_range \
+        {*}$slacks
+      set shown 1
+    }
+  }
+
+  line ""
+  line "inferred clock gates by mode and corner: clk_dsp insertion and its margin to the planned %.2f ns" \
+    $planned_insertion
+  line "(a figure, not a check), skew, gates whose registers leave the region's range, the smallest margin"
+  line "of any gate's registers inside that range, and the worst enable slack"
+  line "%-12s %-10s %-12s %-7s %-6s %-8s %-13s %-8s %s" mode/corner insertion "plan margin" skew gates outside \
+    "range margin" setup hold
+  foreach key $keys {
+    lassign $detail($key,dsp) insertion skew
+    set outside 0
+    set margins {}
+    foreach item $detail($key,inferred) {
+      lassign $item gate region at count own_low own_high rest_low rest_high
+      if {$region ni $regional_gates || $own_low eq "" || $rest_low eq ""} {
+        incr outside
+        continue
+      }
+      set margin [expr {min($own_low - $rest_low, $rest_high - $own_high)}]
+      lappend margins $margin
+      if {$margin < -$inferred_range_tolerance} {
+        incr outside
+      }
+    }
+    set margin_text [signed [expr {[llength $margins] == 0 ? "" : [minimum $margins]}]]
+    line "%-12s %-10.3f %-12s %-7.3f %-6d %-8d %-13s %-8s %s" $key $insertion \
+      [format %+.3f [expr {$planned_insertion - $insertion}]] $skew [llength $detail($key,inferred)] $outside \
+      $margin_text [signed $worst($key,setup)] [signed $worst($key,hold)]
+  }
+}
 
 line ""
 if {[llength $failures] == 0} {

@@ -34,6 +34,24 @@ proc gate_enable_measure {out mode} {
   }
 }
 
+# the enable path of each inferred gate, as records {inferred_enable gate check ok register launch capture
+# slack} or {inferred_enable gate check none reason}, timed like those of the regional gates
+proc inferred_enable_measure {out mode gates} {
+  if {$mode ni $::gate_enable_modes} {
+    return
+  }
+  foreach gate $gates {
+    set pin [sta::find_pin $gate/GATE]
+    foreach {check delay} {setup max hold min} {
+      if {$pin eq "" || $pin eq "NULL"} {
+        puts $out [list inferred_enable $gate $check none "no GATE pin"]
+      } else {
+        puts $out [list inferred_enable {*}[gate_enable_path $gate $pin $check $delay]]
+      }
+    }
+  }
+}
+
 proc gate_enable_path {gate pin check delay} {
   # path ends live only until the next timing query, so their figures are copied out first
   set worst {}
