@@ -153,9 +153,10 @@ SIGNOFF_STEPS := rc-check views signoff-run power-breakdown power-breakdown-case
   reset-known-routed reset-known-routed-case floorplan-check gds-check clock-report-case clock-report-enable-case \
   route-overflow-case model-check-views-case handoff-sdc-check-case
 
-# release 1.0 first, then release 1.1, the ECO on its routed database (eco/eco.mk)
+# release 1.0 first, then release 1.1, the ECO on its routed database (eco/eco.mk), then release
+# 1.1-lp, the 1.1 RTL laid out again for power (flow/lp.mk)
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS),build/signoff_summary.txt)
+	$(call run_steps,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS),build/signoff_summary.txt)
 
 # the scan flush and the reset check on the routed netlist that is handed off, which has the trees, the
 # SRAM hold delay cells, the repair buffers on scan paths and the antenna diodes; routing keeps the

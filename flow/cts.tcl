@@ -497,6 +497,63 @@ foreach gate $gates {
   }
 }
 
+# clock gates that synthesis inferred drive their registers without a tree, so each drives a compact
+# group: a gate whose registers lie apart is copied, with the same clock, enable and test enable, once
+# for each group of at most inferred_group_size registers within inferred_group_span of each other
+set regional_names [lmap gate $gates { $gate getName }]
+set inferred_gates {}
+set inferred_copies 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || [$inst getName] in $regional_names} {
+    continue
+  }
+  set registers [net_loads [[$inst findITerm GCLK] getNet]]
+  set count [expr {int(ceil([llength $registers] / double($inferred_group_size)))}]
+  while 1 {
+    set groups [sink_groups $registers $count]
+    set wide 0
+    foreach group $groups {
+      lassign $group centre pins
+      set xs {}
+      set ys {}
+      foreach iterm $pins {
+        lassign [pin_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > $inferred_group_span || [llength $pins] > $inferred_group_size} {
+        set wide 1
+      }
+    }
+    if {!$wide || $count >= [llength $registers]} {
+      break
+    }
+    incr count
+  }
+  set index 0
+  foreach group $groups {
+    lassign $group centre pins
+    if {$index == 0} {
+      set copy $inst
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$index]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set gated [odb::dbNet_create $block [$inst getName]_copy_${index}_net]
+      $gated setSigType CLOCK
+      [$copy findITerm GCLK] connect $gated
+      move_loads $pins $gated
+      incr inferred_copies
+    }
+    put_cell $copy {*}$centre
+    lappend inferred_gates $copy
+    incr index
+  }
+}
+puts "inferred clock gates: [llength $inferred_gates], $inferred_copies of them copies for registers apart"
+
 build_spine $ungated_net ungated
 foreach gate $gates {
   regexp {u_cg_([a-z]+)} [$gate getName] -> region
@@ -640,38 +697,167 @@ foreach inst [$block getInsts] {
     put_cell $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   }
 }
-# a clock gate that synthesis inferred takes the place of the last tree level above its registers: its
-# clock pin moves from the leaf net to the net that feeds the leaf's buffer, where that net has room
-# under the fanout limit, so that its registers arrive with the region's other registers
-set regional_names [lmap gate $gates { $gate getName }]
-set inferred_moved 0
-set inferred_kept {}
-foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst] || [$inst getName] in $regional_names} {
-    continue
+# a clock gate that synthesis inferred takes the place of a tree level above its registers, so that
+# they arrive with the region's other registers
+proc tap_above {net} {
+  global spine_cells
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {$inst in $spine_cells} {
+      return [$inst getName]
+    }
+    if {![is_buffer $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  set clock_pin [$inst findITerm CLK]
-  set leaf_driver [net_driver [$clock_pin getNet]]
-  set leaf_buffer [expr {$leaf_driver eq "" ? "" : [$leaf_driver getInst]}]
-  if {$leaf_buffer eq "" || ![is_buffer $leaf_buffer] || $leaf_buffer in $spine_cells || $leaf_buffer in $trunk_cells} {
-    lappend inferred_kept [$inst getName]
-    continue
-  }
-  set parent [[$leaf_buffer findITerm A] getNet]
-  if {[llength [net_loads $parent]] >= 8} {
-    lappend inferred_kept [$inst getName]
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $parent
-  incr inferred_moved
+  return ""
 }
-puts "inferred clock gates: $inferred_moved moved up one tree level, [llength $inferred_kept] left on their leaf nets"
-
+set inferred_reach 150.0
 join_regions
 detailed_placement
 set_propagated_clock [all_clocks]
 timing_update
+
+# the regional gate above a clock net
+proc regional_gate_above {net} {
+  global regional_names
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] in $regional_names} {
+      return [$inst getName]
+    }
+    if {![is_buffer $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# mean arrival of each region's registers that sit behind no inferred gate, and of each gate's own
+foreach gate $gates {
+  set others {}
+  foreach iterm [tree_sinks [[$gate findITerm GCLK] getNet]] {
+    set driver [net_driver [$iterm getNet]]
+    if {[is_register [$iterm getInst]] && $driver ne "" && ![is_clock_gate [$driver getInst]]} {
+      lappend others $iterm
+    }
+  }
+  set region_mean([$gate getName]) [mean_arrival $others]
+  set arrivals [lmap iterm $others { late_arrival $iterm }]
+  set region_low([$gate getName]) [tcl::mathfunc::min {*}$arrivals]
+  set region_high([$gate getName]) [tcl::mathfunc::max {*}$arrivals]
+}
+
+# a gate's registers against its region: how far outside the region's range they fall, then their
+# mean's distance from the region's mean
+proc gate_offset {inst} {
+  global region_mean region_low region_high
+  set region [regional_gate_above [[$inst findITerm CLK] getNet]]
+  if {$region eq ""} {
+    return ""
+  }
+  set arrivals [lmap iterm [net_loads [[$inst findITerm GCLK] getNet]] { late_arrival $iterm }]
+  set outside [expr {max(0.0, $region_low($region) - [tcl::mathfunc::min {*}$arrivals],
+                         [tcl::mathfunc::max {*}$arrivals] - $region_high($region))}]
+  set mean [expr {[tcl::mathfunc::max {*}$arrivals] / 2 + [tcl::mathfunc::min {*}$arrivals] / 2}]
+  return [list $outside [expr {abs($mean - $region_mean($region))}]]
+}
+proc farther {offset other} {
+  lassign $offset outside distance
+  lassign $other other_outside other_distance
+  if {abs($outside - $other_outside) > 0.001} {
+    return [expr {$outside > $other_outside}]
+  }
+  return [expr {$distance > $other_distance}]
+}
+
+# every gate tries the net that feeds its leaf buffer, or where that is at the fanout limit of eight,
+# the nearest net of that level under the same spine tap with room, within inferred_reach; a gate
+# that lands further from its region's mean than it was on its leaf goes back
+proc leaf_parent {net} {
+  global spine_cells trunk_cells
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set buffer [$driver getInst]
+  if {![is_buffer $buffer] || $buffer in $spine_cells || $buffer in $trunk_cells} {
+    return ""
+  }
+  return [[$buffer findITerm A] getNet]
+}
+set parents {}
+foreach inst [$block getInsts] {
+  if {[is_buffer $inst] && $inst ni $spine_cells && $inst ni $trunk_cells} {
+    set net [output_net $inst]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [leaf_parent $net] ne ""} {
+      foreach iterm [net_loads $net] {
+        if {[is_register [$iterm getInst]] || [is_clock_gate [$iterm getInst]]} {
+          lappend parents [list [leaf_parent $net] [tap_above $net] [pin_location [$inst findITerm A]]]
+          break
+        }
+      }
+    }
+  }
+}
+set moves {}
+foreach inst $inferred_gates {
+  set offset [gate_offset $inst]
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set parent [leaf_parent $leaf]
+  if {$offset eq "" || $parent eq ""} {
+    continue
+  }
+  if {[llength [net_loads $parent]] >= 8} {
+    set tap [tap_above $parent]
+    lassign [pin_location $clock_pin] gate_x gate_y
+    set best ""
+    set best_distance $inferred_reach
+    foreach candidate $parents {
+      lassign $candidate net net_tap location
+      if {$net_tap ne $tap || [llength [net_loads $net]] >= 8} {
+        continue
+      }
+      set distance [expr {abs([lindex $location 0] - $gate_x) + abs([lindex $location 1] - $gate_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set parent $best
+  }
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  lappend moves [list $inst $leaf $offset]
+}
+timing_update
+set inferred_moved 0
+foreach move $moves {
+  lassign $move inst leaf offset
+  if {[farther [gate_offset $inst] $offset]} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+  } else {
+    incr inferred_moved
+  }
+}
+timing_update
+puts "inferred clock gates: [llength $inferred_gates], $inferred_moved on the level above their leaf, the others on their leaf nets"
 
 # trees that start at one point are delayed at their roots to the latest of them, because the
 # tree builder balances no listed net against another
@@ -915,8 +1101,8 @@ puts $summary [format "memory_input_hold_ns %.3f" $memory_hold]
 puts $summary "memory_delay_cells [llength $delay_cells]"
 puts $summary "balance_cells [llength $balance_cells]"
 puts $summary "memory_clocks_outside_range $memory_outside"
-puts $summary "inferred_gates_moved_up $inferred_moved"
-puts $summary "inferred_gates_on_leaves [llength $inferred_kept]"
+puts $summary "inferred_gates [llength $inferred_gates]"
+puts $summary "inferred_gates_moved $inferred_moved"
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/cts_hold.rpt

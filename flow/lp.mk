@@ -28,3 +28,57 @@ lp-slack: lp-gds
 
 lp-power: lp-gds
 	signoff run $(LP_CONFIG) --only power,clocks --out $(LP_BUILD)/signoff-power
+
+# hand-off views of release 1.1-lp, from its layout, into a committed folder of their own
+LP_VIEWS_DIR := views/1.1-lp
+
+.PHONY: views-lp
+views-lp: lp-gds
+	$(MAKE) --no-print-directory views VIEW_SOURCE=$(LP_BUILD) COMMITTED_VIEWS_DIR=$(LP_VIEWS_DIR)
+
+# sign-off of release 1.1-lp: its views, the command on its layout, its power breakdown, then the
+# project's checks on its routed netlist and layout, as for release 1.1
+LP_FINAL := $(LP_BUILD)/final
+LP_CHECK_DIR := $(LP_BUILD)/checks
+LP_SIGNOFF_STEPS := views-lp lp-signoff-run lp-power-breakdown lp-equivalence lp-clock-report-final \
+  lp-clock-report-inferred-case lp-scan-flush lp-scan-flush-case lp-reset-known lp-reset-known-case \
+  lp-floorplan-check lp-gds-check
+
+.PHONY: lp-signoff lp-signoff-run lp-power-breakdown lp-equivalence lp-scan-flush lp-scan-flush-case \
+  lp-reset-known lp-reset-known-case lp-gds-check lp-clock-report-inferred-case
+
+lp-signoff:
+	$(call run_steps,$(LP_SIGNOFF_STEPS),$(LP_BUILD)/signoff_summary.txt)
+
+lp-signoff-run: lp-gds
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS)
+
+lp-power-breakdown:
+	$(MAKE) --no-print-directory power-breakdown POWER_NAME=$(LP_NAME)
+
+lp-clock-report-inferred-case: lp-cts
+	+$(LP_MAKE) clock-report-inferred-case
+
+lp-scan-flush lp-scan-flush-case: lp-gds
+	$(MAKE) --no-print-directory $(subst lp-,,$@) SCAN_FLUSH_NETLIST=$(LP_FINAL)/$(TOP).v \
+	  SCAN_FLUSH_CHAINS=$(LP_BUILD)/place/scan_chains.tsv SCAN_FLUSH_DIR=$(LP_CHECK_DIR)/scan_flush
+
+lp-reset-known lp-reset-known-case: lp-gds
+	$(MAKE) --no-print-directory $(subst lp-,,$@) RESET_KNOWN_NETLIST=$(LP_FINAL)/$(TOP).v \
+	  RESET_KNOWN_DIR=$(LP_CHECK_DIR)/reset_known RESET_KNOWN_RTL="$(ECO_RTL_FILES)"
+
+lp-gds-check: lp-gds
+	$(GDS_PYTHON) scripts/check_gds.py $(LP_FINAL)/$(TOP).gds $(TOP)
+
+# the routed 1.1-lp netlist against the 1.1 RTL, in functional mode
+LP_EQUIVALENCE_DIR := $(LP_BUILD)/routed_equivalence
+
+lp-equivalence: $(LP_EQUIVALENCE_DIR)/passed
+
+$(LP_EQUIVALENCE_DIR)/inputs.sha: lp-gds FORCE
+	$(call content_stamp,$(LP_FINAL)/$(TOP).v $(LP_BUILD)/synth/inputs.sha $(PROVE_EQUAL) tools/tools.mk,$(EQUIVALENCE_VERSION))
+
+$(LP_EQUIVALENCE_DIR)/passed: $(LP_EQUIVALENCE_DIR)/inputs.sha
+	@rm -f $@
+	$(PROVE_EQUAL) $(LP_FINAL)/$(TOP).v $(LP_BUILD)/synth/stages $(LP_EQUIVALENCE_DIR) $(MAC_LANES) $(LP_BUILD)/synth/files.txt
+	@touch $@

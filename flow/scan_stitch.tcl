@@ -115,25 +115,32 @@ foreach key [lsort [array names chains_of]] {
     set out [$block findBTerm "scan_out\[$chain\]"]
     set old [$out getNet]
     $out disconnect
-    if {$scan_out_gate ne ""} {
-      # scan_out held low outside shift, where the last register of a chain may have no reset
-      set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
-      set gated [odb::dbNet_create $block scan_out_gate_${chain}_net]
-      [$gate findITerm A] connect $from
-      [$gate findITerm B] connect [[$block findBTerm $scan_enable] getNet]
-      [$gate findITerm X] connect $gated
-      set pin [$out getBBox]
-      set core [$block getCoreArea]
-      set width [[$gate getMaster] getWidth]
-      $gate setLocation [expr {max([$core xMin], min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - $width))}] \
-        [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - [[$gate getMaster] getHeight]))}]
-      $gate setPlacementStatus PLACED
-      set from $gated
-    }
-    $out connect $from
     if {$old ne "NULL"} {
       remove_unloaded $old
     }
+    if {$scan_out_gate ne ""} {
+      # scan_out held low outside shift, where the last register of a chain may have no reset; a
+      # buffer of its own drives the port
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_out_buffer_$chain]
+      set gated [odb::dbNet_create $block scan_out_gate_${chain}_net]
+      set driven [odb::dbNet_create $block "scan_out\[$chain\]"]
+      [$gate findITerm A] connect $from
+      [$gate findITerm B] connect [[$block findBTerm $scan_enable] getNet]
+      [$gate findITerm X] connect $gated
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm X] connect $driven
+      set pin [$out getBBox]
+      set core [$block getCoreArea]
+      foreach inst [list $gate $buffer] {
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {max([$core xMin], min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - $width))}] \
+          [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - [[$inst getMaster] getHeight]))}]
+        $inst setPlacementStatus PLACED
+      }
+      set from $driven
+    }
+    $out connect $from
     puts "scan chain $chain: $position registers on [lindex $key 0] [lindex $key 1]"
   }
 }

@@ -120,6 +120,9 @@ set tree_root_buffer sg13g2_buf_8
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tap_tree_root_buffer $tree_root_buffer
 set tap_tree_buffers $tree_buffers
+# registers that one inferred clock gate drives without a tree: how many, and how far apart in x plus y (um)
+set inferred_group_size 6
+set inferred_group_span 50.0
 
 # a derivative's own settings follow and replace those above
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
