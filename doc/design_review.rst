@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, and again
 later, by reviewers who had no part in it. Each finding below gives the
 failing case, its severity, the fix taken into the plan, and the test or run
-that covers it. Cases DR-11 to DR-14 come from the second review, and DR-15
-and DR-16 from the review of release 1.1, the counter clear.
+that covers it. Cases DR-11 to DR-14 come from the second review, DR-15
+and DR-16 from the review of release 1.1, the counter clear, and DR-17 to
+DR-19 from the review of release 1.1-lp, the power derivative.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +161,45 @@ and DR-16 from the review of release 1.1, the counter clear.
        clk_reg cycles from the start to past the completion of a clearing
        transfer; STATUS.clears and the counters agree with the bench's own
        count after each.
+   * - DR-17
+     - high
+     - Release 1.1-lp, SRAM input hold. A residual write-data pin needs
+       1.03 ns of hold at the slow corner and about 0.4 ns at the fast one.
+       A path that just meets fast hold at 0.45 ns scales with the tree
+       (2.319 / 1.069) to about 0.98 ns at slow, 0.1 ns short, so a row
+       could be written with the next row's entry. A plan that kept delay
+       cells only where the fast corner needed them misses this.
+     - Each SRAM input gets its delay cells against the macro's hold at both
+       corners at once, on the new tree's SRAM clock arrivals, and the
+       sign-off times hold at both corners in both modes.
+     - The tree stage's SRAM input hold at slow and fast (memory_input_hold_ns),
+       and the sign-off's hold items of both modes at both corners.
+   * - DR-18
+     - high
+     - Release 1.1-lp, the inferred gate's stage. Registers that load only
+       when an enable is true get an inferred gate, about 0.3 ns of cell.
+       Hung on a leaf net like a register and left as an extra stage, they
+       arrive about 0.3 ns after their region's other sinks: about 2.62 ns of
+       insertion and up to 0.57 ns of skew on the 1.1 tree, and 0.14 ns less
+       hold at fast into the group.
+     - Each inferred gate takes the place of the last tree level above its
+       registers: its clock pin moves from the leaf net to the net that feeds
+       the leaf's buffer. Insertion is budgeted at 2.75 ns and skew at
+       0.6 ns, and each gate's enable is timed to its own clock pin.
+     - The project's clock report, with a row per inferred gate (clock pin
+       arrival, its registers' range against the region's, enable slack at
+       both corners); its case clock-report-inferred-case, an inferred gate
+       left an extra stage, must fail it.
+   * - DR-19
+     - medium
+     - Release 1.1-lp, the power goal. 45.0 mW is what the stock trees drew.
+       Sign-off already credits each region's closed cycles, so an inferred
+       gate saves only while its region is open and its registers idle, and
+       its own clock pin toggles in every open cycle. Shrinking the spine
+       drivers alone gives back far less than the spines cost.
+     - Before the first layout the 1.1 power is broken down by cell role,
+       unit and region, each lever gets an estimated saving and an insertion
+       cost, and gates stay only on register groups that the workload shows
+       idle in most of their region's open cycles.
+     - make signoff's power breakdown of every release (runs/power-1.rst),
+       and the breakdown of each 1.1-lp layout against 1.1.

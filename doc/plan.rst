@@ -251,3 +251,55 @@ level are copied so, and the other 36,474 gates of the 30 unchanged
 instances and 10,451 gates of the copy's synthesis stand as written. The
 equivalence step then proves the reference equal to the 1.1 RTL, so the RTL,
 the reference and the layout are joined by proofs.
+
+Release 1.1-lp
+--------------
+
+Release 1.1-lp is the RTL of release 1.1 laid out again for power, a drop-in
+replacement for 1.1 with the same function, register map, VERSION, outline,
+pins and pin order, modes, scan ports and chain clocks. The goal is at most
+45.0 mW on the sign-off workload at the typical corner in mode func, where
+1.1 draws 50.1 mW, with every clock target of 1.1 met and insertion kept to
+2.75 ns by plan.
+
+The breakdown of 1.1 by cell role (runs/power-1.rst) puts 19.0 mW in the
+SRAMs, which the RTL decides, 14.8 mW in register clock pins and 11.8 mW in
+tree buffers, of which 9.9 mW in 1,309 buf_8 below the spine taps. The spine
+drivers and taps themselves hold 1.0 mW, the SRAM hold delay cells 0.06 mW
+and the logic under 1 mW. The derivative therefore works on the trees and
+the register clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - treatment
+   * - register clock pins
+     - Synthesis infers the kit's scan-enabled latch gate (sg13g2_slgcp_1) on
+       register groups of at least eight bits that share an enable, at most
+       eight registers behind a gate. The ungated logic (sequencer, FIFOs,
+       register port, settings crossing, symbol FIFO, recording bus, reset
+       synchronizers) gets none, and neither do the MAC lanes, whose operands
+       and accumulators load in about 55% of the filter region's open cycles,
+       where a gate's own clock pin costs about what it saves. The test
+       enable goes on scan_en when the registers become scan registers.
+   * - the inferred gate's stage
+     - Each gate drives a small tree of its own and takes the place of the
+       last tree levels above its registers: its clock pin climbs from its
+       leaf net one tree buffer for each buffer level below it and one for
+       itself, while the net above stays under the fanout limit of eight.
+   * - trees below the spine taps
+     - buf_2 and buf_4, sized to the eight clock pins and short wires of a
+       leaf, in place of buf_8; clk_rec, clk_fe and clk_reg keep their trees.
+   * - spine taps
+     - buf_8, since each tap drives a single tree root; the spine drivers stay
+       buf_16 for their long Metal5 and TopMetal1 nets.
+   * - SRAM inputs
+     - delay cells against the macro's hold at both corners at once, on the
+       new tree's arrivals, as in 1.1; their power is too small to matter.
+
+The layout is otherwise the flow of release 1.0 on the 1.1 copy, with the
+pins placed from the 1.1 layout's own table, and scan_out held at 0 outside
+shift by an AND with scan_en, as the ECO of 1.1 does. flow/variant_lp.tcl
+holds its settings and flow/variant_lp_gating.txt the registers without a
+gate, each with its reason.

@@ -74,3 +74,11 @@ scheme = "qualified"
 from = ["u_settings.offer", "u_settings.snapshot"]
 reason = "settings and status words held while the handshake toggles cross, loaded only on a synchronized toggle"
 
+
+[[rebuilt]]
+committed = "views/1.1-lp/*.lib"
+built = "build/garonne_sic_lp/views/*.lib"
+
+[[rebuilt]]
+committed = "views/1.1-lp/garonne_sic.lef"
+built = "build/garonne_sic_lp/views/garonne_sic.lef"
