@@ -82,3 +82,11 @@ $(LP_EQUIVALENCE_DIR)/passed: $(LP_EQUIVALENCE_DIR)/inputs.sha
 	@rm -f $@
 	$(PROVE_EQUAL) $(LP_FINAL)/$(TOP).v $(LP_BUILD)/synth/stages $(LP_EQUIVALENCE_DIR) $(MAC_LANES) $(LP_BUILD)/synth/files.txt
 	@touch $@
+
+# a picture of the 1.1-lp layout with its inferred clock gates in red
+LP_PICTURE := runs/layout-1.1-lp.png
+
+.PHONY: lp-layout-picture
+lp-layout-picture: lp-gds
+	python3 scripts/eco_picture.py $(LP_FINAL)/$(TOP).def $(LP_PICTURE) 480 \
+	  --lef $(foreach master,$(SRAM_MASTERS),$(call FLOW_SETTING,$$sram_dir)/lef/$(master).lef) --mark '*clockgate$$_*'

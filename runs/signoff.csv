@@ -24,6 +24,6 @@ garonne_sic_eco1,max_delays_ns,139.854
 garonne_sic_eco1,period_ns,8.474
 garonne_sic_eco1,power_mw,50.0923
 garonne_sic_eco1,setup_slack_ns,0.622782
-garonne_sic_eco1,synth_cells,46905
+garonne_sic_eco1,synth_cells,46986
 garonne_sic_eco1,timed_endpoints,28270
 garonne_sic_eco1,wire_length_um,3.81575e+06
