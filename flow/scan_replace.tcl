@@ -109,7 +109,9 @@ foreach inst $registers {
   incr swapped
 }
 
-# clock gates that synthesis inferred come with their test enable tied off; scan shift must open them
+# clock gates that synthesis inferred come with their test enable tied off, or used as a second term
+# of the enable; scan shift must open them, so a tied one goes on scan_en and a used one through an
+# OR with scan_en
 set opened 0
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst]} {
@@ -117,16 +119,31 @@ foreach inst [$block getInsts] {
   }
   set test_enable [$inst findITerm SCE]
   set net [$test_enable getNet]
+  if {$net eq $scan_enable_net} {
+    continue
+  }
   set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+  $test_enable disconnect
   if {$driver ne "" && [string match sg13g2_tielo [[[$driver getInst] getMaster] getName]]} {
-    $test_enable disconnect
     $test_enable connect $scan_enable_net
     if {[llength [net_loads $net]] == 0} {
       odb::dbInst_destroy [$driver getInst]
       odb::dbNet_destroy $net
     }
-    incr opened
+  } else {
+    # one OR for each enable term that gates share
+    set term [$net getName]
+    if {![info exists opened_term($term)]} {
+      set name [$inst getName]_test_enable
+      set either [odb::dbInst_create $block [$db findMaster sg13g2_or2_1] $name]
+      set opened_term($term) [odb::dbNet_create $block ${name}_net]
+      [$either findITerm A] connect $net
+      [$either findITerm B] connect $scan_enable_net
+      [$either findITerm X] connect $opened_term($term)
+    }
+    $test_enable connect $opened_term($term)
   }
+  incr opened
 }
 
 set report [open $stage_dir/scan_plain.txt w]

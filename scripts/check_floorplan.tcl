@@ -88,7 +88,8 @@ proc scan_out_source {net} {
   return $source
 }
 
-# clock port and gate of a register
+# clock port and regional gate of a register: the gate nearest the port, since a register may also
+# sit behind a clock gate of its own
 proc clock_path {inst} {
   set gate ""
   set pin [$inst findITerm CLK]
@@ -104,9 +105,7 @@ proc clock_path {inst} {
     if {[$cell findITerm GCLK] eq "NULL"} {
       return {}
     }
-    if {$gate eq ""} {
-      set gate [$cell getName]
-    }
+    set gate [$cell getName]
     set pin [$cell findITerm CLK]
   }
   return {}
@@ -490,6 +489,35 @@ if {[catch {
   }
   if {$first_stages == 0} {
     pass chains "no synchronizer first stage in a chain"
+  }
+
+  # every clock gate opens in shift: its test enable is scan_en through buffers, or an OR with it
+  set gates 0
+  set shut 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL"} {
+      continue
+    }
+    incr gates
+    set source [source_of [[$inst findITerm SCE] getNet]]
+    if {$source eq {port scan_en}} {
+      continue
+    }
+    set opened 0
+    if {[lindex $source 0] eq "cell" && [regexp {^sg13g2_or2_[0-9]+$} [[[lindex $source 1] getMaster] getName]]} {
+      foreach pin {A B} {
+        if {[source_of [[[lindex $source 1] findITerm $pin] getNet]] eq {port scan_en}} {
+          set opened 1
+        }
+      }
+    }
+    if {!$opened} {
+      fail "scan enable" "clock gate [$inst getName] does not open on scan_en"
+      incr shut
+    }
+  }
+  if {$shut == 0} {
+    pass "scan enable" "$gates clock gates open on scan_en"
   }
 } message]} {
   fail check $message
