@@ -772,18 +772,15 @@ proc gate_offset {inst} {
   set mean [expr {[tcl::mathfunc::max {*}$arrivals] / 2 + [tcl::mathfunc::min {*}$arrivals] / 2}]
   return [list $outside [expr {abs($mean - $region_mean($region))}]]
 }
-proc farther {offset other} {
-  lassign $offset outside distance
-  lassign $other other_outside other_distance
-  if {abs($outside - $other_outside) > 0.001} {
-    return [expr {$outside > $other_outside}]
-  }
-  return [expr {$distance > $other_distance}]
+proc no_nearer {offset other} {
+  return [expr {[lindex $offset 0] > [lindex $other 0] - 0.001}]
 }
 
-# every gate tries the net that feeds its leaf buffer, or where that is at the fanout limit of eight,
-# the nearest net of that level under the same spine tap with room, within inferred_reach; a gate
-# that lands further from its region's mean than it was on its leaf goes back
+# a gate whose registers fall outside their region's range tries the net that feeds its leaf
+# buffer, or where that is at the fanout limit of eight, the nearest net of that level under the same
+# spine tap with room, within inferred_reach; it stays there only if its registers come nearer the
+# range. Gates inside the range stay on their leaf, since a gate lifted without need lands early once
+# the layout is extracted
 proc leaf_parent {net} {
   global spine_cells trunk_cells
   set driver [net_driver $net]
@@ -816,7 +813,7 @@ foreach inst $inferred_gates {
   set clock_pin [$inst findITerm CLK]
   set leaf [$clock_pin getNet]
   set parent [leaf_parent $leaf]
-  if {$offset eq "" || $parent eq ""} {
+  if {$offset eq "" || $parent eq "" || [lindex $offset 0] == 0.0} {
     continue
   }
   if {[llength [net_loads $parent]] >= 8} {
@@ -848,7 +845,7 @@ timing_update
 set inferred_moved 0
 foreach move $moves {
   lassign $move inst leaf offset
-  if {[farther [gate_offset $inst] $offset]} {
+  if {[no_nearer [gate_offset $inst] $offset]} {
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $leaf
