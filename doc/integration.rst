@@ -525,3 +525,90 @@ build/garonne_sic_eco1/final, into build/garonne_sic_eco1/views. It copies the
 timing models and the abstract into views/1.1, and those of release 1.0 stay
 in views/. The views depend on the ECO's layout files, which only the ECO
 stage's own rules make, so the routing rules of release 1.0 never remake them.
+
+Release 1.1-lp
+--------------
+
+Release 1.1-lp is the RTL of release 1.1 laid out again for power, and
+replaces release 1.1 without a change at the chip level. Its function,
+register map and VERSION (0x0101), its outline, pins and pin order, its
+modes, constraints and port budgets, and the clocks of its scan chains are
+those of release 1.1. It draws 44.70 mW on the sign-off workload at the
+typical corner, against 50.09 mW for release 1.1.
+
+What differs inside is the clock structure. Synthesis infers 231 clock gates
+(sg13g2_slgcp_1) on register groups that share an enable below the regional
+gates, and the layout copies them into 721 gates of at most six registers
+each. Their test enable is on scan_en, so scan shift clocks every register,
+as in release 1.1. The trees below the spine taps use smaller buffers, and
+the taps are buf_8.
+
+Scan
+~~~~
+
+The chains hold the same registers on the same clocks and regions as in
+release 1.1, without the ECO's spare registers, in an order that placement
+gives. scan_out is held at 0 outside shift by an AND with scan_en, as in
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - region
+     - registers in 1.1
+     - registers in 1.1-lp
+   * - 0
+     - clk_dsp
+     - filter
+     - 816
+     - 815
+   * - 1
+     - clk_dsp
+     - filter
+     - 820
+     - 816
+   * - 2
+     - clk_dsp
+     - update
+     - 1,454
+     - 1,448
+   * - 3
+     - clk_dsp
+     - equalizer
+     - 927
+     - 923
+   * - 4
+     - clk_dsp
+     - ungated
+     - 844
+     - 841
+   * - 5
+     - clk_fe
+     -
+     - 630
+     - 630
+   * - 6
+     - clk_reg
+     -
+     - 344
+     - 344
+   * - 7
+     - clk_rec
+     -
+     - 274
+     - 274
+
+Views
+~~~~~
+
+``make views-lp`` makes the views of release 1.1-lp with the rules of
+``make views`` into build/garonne_sic_lp/views, and copies the timing models
+and the abstract into views/1.1-lp. The abstract has the pins of release 1.1
+at the same places. The timing models agree with flat timing of the layout
+within 4.3 ps in every port group (scan_out setup in shift), and the
+stand-alone SDCs with the flow's constraints within 1.1 ps. They differ from
+those of release 1.1 by the new trees' clock arrivals at the port registers;
+a chip that closed timing with release 1.1's models should time the block
+again with these.

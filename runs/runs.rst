@@ -161,3 +161,33 @@ cell area without fill.
      - 0
      - 0.888
      - signoff-5.rst
+   * - signoff-6
+     - 5d06463
+     - both releases from an empty build folder, the 1.1 reference; 1.0 PASS, 1.1 PASS; 29 steps passed, 1 open (1.0 reset check, listed)
+     - +0.623 / +0.623
+     - 0
+     - +0.050 / +0.050
+     - 0
+     - 0 / 0
+     - 0.876 / 0.888
+     - signoff-6.rst
+   * - release-4
+     - 5d06463
+     - release run of 1.1: SIGNOFF PASS, 33 passed
+     - +0.623
+     - 0
+     - +0.050
+     -
+     - 0
+     - 0.888
+     - signoff-6.rst
+   * - lp-1
+     - 2675772
+     - 1.1-lp trials 1 to 15 to routing, power and clocks checks; candidate 44.48 mW
+     - +0.434 (flow)
+     - 0
+     - +0.050 (flow)
+     - 0
+     - 0 (router)
+     -
+     - lp-1.rst

@@ -44,7 +44,8 @@ REPAIR_NAME = re.compile(r"^(%s)\d+$" % "|".join(REPAIR_NAMES))
 LOGIC_NAMES = ((re.compile(r"(^|\.)_\d+_$"), "synthesis"),
                (re.compile(r"^(remap|clone)\d+$"), "resized or cloned by repair"),
                (re.compile(r"^eco\d+_(cell|scan_out_gate|scan_out_buffer)_\d+$"), "ECO"),
-               (re.compile(r"^scan_out_(gate|buffer)_\d+$"), "scan_out gates"))
+               (re.compile(r"^scan_out_(gate|buffer)_\d+$"), "scan_out gates"),
+               (re.compile(r"clockgate\$_\d+_test_enable$"), "clock gate test enables"))
 REPEATER_CELL = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$")
 INVERTER_CELL = re.compile(r"^sg13g2_inv_\d+$")
 DELAY_CELL = re.compile(r"^sg13g2_dlygate4sd\d_1$")
