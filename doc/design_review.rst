@@ -182,14 +182,17 @@ DR-19 from the review of release 1.1-lp, the power derivative.
        arrive about 0.3 ns after their region's other sinks: about 2.62 ns of
        insertion and up to 0.57 ns of skew on the 1.1 tree, and 0.14 ns less
        hold at fast into the group.
-     - Each inferred gate takes the place of the last tree level above its
-       registers: its clock pin moves from the leaf net to the net that feeds
-       the leaf's buffer. Insertion is budgeted at 2.75 ns and skew at
-       0.6 ns, and each gate's enable is timed to its own clock pin.
+     - Each inferred gate is copied for every compact group of its
+       registers and drives it in the place of a leaf buffer, moving up to
+       the level that feeds the leaf where its registers would otherwise
+       fall outside their region's range. Insertion is budgeted at 2.75 ns
+       and skew at 0.6 ns, and each gate's enable is timed to its own clock
+       pin.
      - The project's clock report, with a row per inferred gate (clock pin
        arrival, its registers' range against the region's, enable slack at
        both corners); its case clock-report-inferred-case, an inferred gate
-       left an extra stage, must fail it.
+       left an extra stage, must fail it. On the 1.1-lp layout 22 of 789
+       gates still fall up to 0.141 ns outside (open, runs/lp-1.rst).
    * - DR-19
      - medium
      - Release 1.1-lp, the power goal. 45.0 mW is what the stock trees drew.

@@ -282,12 +282,17 @@ the register clock pins:
        synchronizers) gets none, and neither do the MAC lanes, whose operands
        and accumulators load in about 55% of the filter region's open cycles,
        where a gate's own clock pin costs about what it saves. The test
-       enable goes on scan_en when the registers become scan registers.
+       enable goes on scan_en when the registers become scan registers, or
+       through an OR with scan_en where synthesis used it as a second enable
+       term.
    * - the inferred gate's stage
-     - Each gate drives a small tree of its own and takes the place of the
-       last tree levels above its registers: its clock pin climbs from its
-       leaf net one tree buffer for each buffer level below it and one for
-       itself, while the net above stays under the fanout limit of eight.
+     - A gate's registers share an enable but not a place, so after
+       placement each gate is copied for every compact group of its
+       registers (at most six within 50 um), and each copy drives its group
+       without a tree, at the level of a leaf buffer. A copy whose registers
+       fall outside their region's range of arrivals moves to the net that
+       feeds its leaf buffer, or a nearby net of that level with room, where
+       that brings them nearer the range.
    * - trees below the spine taps
      - buf_2 and buf_4, sized to the eight clock pins and short wires of a
        leaf, in place of buf_8; clk_rec, clk_fe and clk_reg keep their trees.

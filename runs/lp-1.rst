@@ -169,3 +169,33 @@ The clock report fails on two of its own items (signoff/pending):
 
 Insertion (2.451 ns, plan 2.75), skew (0.415 ns), the regional gates' clock
 pins (1 ps), the 80% share (82.4%), the enable paths and clk_rec are met.
+
+Sign-off of the candidate
+-------------------------
+
+The sign-off command on the candidate (run lp-signoff-1, 33 minutes):
+
+::
+
+  FAIL  routing      5 of 6 items passed, 372 s
+          fail rules/Metal_Spacing/Metal5: 1 in .../routing/violations.txt: net13863 at 1401.665 1022.805 um
+  PASS  drc          3 of 3 items passed, 1958 s
+  PASS  goals        3 of 3 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for garonne_sic_lp: run once with --record, and commit it
+  figures: ... power_mw=44.484 period_ns=8.474 setup_slack_ns=0.54804 hold_slack_ns=0.049953 ...
+  SIGNOFF FAIL garonne_sic_lp (not signed off): 29 passed; failed: routing, record; not applicable: frozen, levels, faults
+
+Every other check passed: the bench, coverage and mutants of the 1.1 copy,
+gate simulation of both netlists, equiv and rtl, crossings, slack in both
+modes at both corners, clocks, electrical, IR drop, DRC and LVS. The routing
+marker is a same-net spacing notch of 0.11 by 0.01 um on the Metal5 wire of a
+repair buffer (load_slew13942, a buf_16 driving one buf_1); the router's own
+check in the route stage found none. It stands in signoff/pending until an
+ECO round on the routed database reroutes that net. The project's steps on
+the layout: scan flush 8 of 8 chains and its case, reset check and its case,
+floorplan and scan check, GDS check, equivalence of the routed netlist with
+the 1.1 RTL (EQUIVALENT), and the new case of the clock report passed; the
+clock report itself fails as listed above. The views of the candidate
+(views/1.1-lp) agree with flat timing within 2.8 ps and the hand-off SDCs
+within 1.4 ps.
