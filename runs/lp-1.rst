@@ -199,3 +199,13 @@ the 1.1 RTL (EQUIVALENT), and the new case of the clock report passed; the
 clock report itself fails as listed above. The views of the candidate
 (views/1.1-lp) agree with flat timing within 2.8 ps and the hand-off SDCs
 within 1.4 ps.
+
+The same command again with ``--record`` (run lp-signoff-2), once the marker
+stood in signoff/pending, wrote the figures of garonne_sic_lp to
+runs/signoff.csv:
+
+::
+
+  OPEN  routing      5 of 6 items passed, 331 s
+  PASS  drc          3 of 3 items passed
+  SIGNOFF OPEN garonne_sic_lp (not signed off): 29 passed; open: routing; not applicable: frozen, levels, faults, record

@@ -191,3 +191,23 @@ cell area without fill.
      - 0 (router)
      -
      - lp-1.rst
+   * - lp-signoff-1
+     - 2675772
+     - sign-off of the 1.1-lp candidate: FAIL on routing (one marker) and record (no row yet), 29 passed; 44.48 mW
+     - +0.548
+     - 0
+     - +0.050
+     - 0
+     - 1
+     - 0.869
+     - lp-1.rst
+   * - lp-signoff-2
+     - 7e9eff6
+     - the same with --record: SIGNOFF OPEN, routing listed
+     - +0.548
+     - 0
+     - +0.050
+     - 0
+     - 1
+     - 0.869
+     - lp-1.rst
