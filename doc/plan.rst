@@ -308,3 +308,18 @@ pins placed from the 1.1 layout's own table, and scan_out held at 0 outside
 shift by an AND with scan_en, as the ECO of 1.1 does. flow/variant_lp.tcl
 holds its settings and flow/variant_lp_gating.txt the registers without a
 gate, each with its reason.
+
+Extraction with the sign-off's via resistances reads some gate copies out of
+their region's range once the layout is routed, and can put a memory's clock
+pins at the edge of its region's registers. A trim stage on the routed
+database (flow/trim.tcl) therefore extracts the layout as sign-off does and
+treats each gate whose registers fall more than 0.03 ns outside the range,
+and each memory less than 5 ps inside it. It tries, on the memory's or
+gate's clock pins, a delay cell ahead of them (buf_1 or dlygate4sd1_1 to
+dlygate4sd3_1), the net above their leaf buffer (which is removed where they
+were its only load) and, for a memory, a buffer of its own on that net. Each
+choice is timed in place and the one that leaves the widest margin inside
+the range at both corners is kept. Hold is then repaired, the changed nets
+are routed again, and the round repeats on a new extraction, four times at
+most. The same stage routes again the nets that flow/variant_lp_reroute.txt
+lists from markers of the sign-off's routing check.

@@ -17,13 +17,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 
-set summary_file $stage_dir/eco_summary.txt
-file delete -force $summary_file
-proc record {name value} {
-  set summary [open $::summary_file a]
-  puts $summary "$name $value"
-  close $summary
-}
+start_summary eco
 
 proc record_timing {label} {
   foreach corner {slow fast} {
@@ -45,20 +39,6 @@ proc save_step {name} {
   write_db $::stage_dir/$name.odb
 }
 
-proc is_fill {inst} {
-  return [string match sg13g2_fill_* [[$inst getMaster] getName]]
-}
-
-# master and place of every cell but fill: the earlier layout's cells, and what a repair changed
-proc cell_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_fill $inst]} {
-      dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-  }
-  return $places
-}
 set start_places [cell_places]
 
 proc centre {inst} {
@@ -787,16 +767,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-
-proc router_violations {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set report [open $file]
-  set count [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-  return $count
-}
 
 step "detailed route"
 set drc_file $stage_dir/drc.rpt

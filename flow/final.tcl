@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 set ::clock_tree_built 1
-load_design route
+load_design $::env(FINAL_FROM)
 set_routing_layers -signal $signal_layers -clock Metal5-TopMetal1
 
 # fill and diodes on the supplies, then the checks of the finished layout

@@ -6,9 +6,10 @@ LP_CONFIG := signoff/$(LP_NAME).toml
 LP_GATING := flow/variant_lp_gating.txt
 LP_CLOCK_GATES ?= sg13g2_slgcp_1 8 8 $(LP_GATING)
 LP_PINS := $(LP_BUILD)/pins.tsv
+LP_REROUTE := flow/variant_lp_reroute.txt
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) FLOW_VARIANT=lp \
-  SYNTH_CLOCK_GATES="$(LP_CLOCK_GATES)" FLOORPLAN_PINS=$(LP_PINS)
-LP_TARGETS := synth floorplan place cts route final gds final-timing clock-report clock-report-final \
+  SYNTH_CLOCK_GATES="$(LP_CLOCK_GATES)" FLOORPLAN_PINS=$(LP_PINS) FINAL_FROM=trim TRIM_REROUTE=$(LP_REROUTE)
+LP_TARGETS := synth floorplan place cts route trim final gds final-timing clock-report clock-report-final \
   floorplan-check picture congestion-map
 
 .PHONY: $(addprefix lp-,$(LP_TARGETS)) lp-slack lp-power
@@ -42,7 +43,7 @@ LP_FINAL := $(LP_BUILD)/final
 LP_CHECK_DIR := $(LP_BUILD)/checks
 LP_SIGNOFF_STEPS := views-lp lp-signoff-run lp-power-breakdown lp-equivalence lp-clock-report-final \
   lp-clock-report-inferred-case lp-scan-flush lp-scan-flush-case lp-reset-known lp-reset-known-case \
-  lp-floorplan-check lp-gds-check
+  lp-floorplan-check lp-gds-check lp-trim-reroute-case
 
 .PHONY: lp-signoff lp-signoff-run lp-power-breakdown lp-equivalence lp-scan-flush lp-scan-flush-case \
   lp-reset-known lp-reset-known-case lp-gds-check lp-clock-report-inferred-case
@@ -90,3 +91,20 @@ LP_PICTURE := runs/layout-1.1-lp.png
 lp-layout-picture: lp-gds
 	python3 scripts/eco_picture.py $(LP_FINAL)/$(TOP).def $(LP_PICTURE) 480 \
 	  --lef $(foreach master,$(SRAM_MASTERS),$(call FLOW_SETTING,$$sram_dir)/lef/$(master).lef) --mark '*clockgate$$_*'
+
+# the trim stage must stop on a listed net whose marker is not on its wire
+LP_TRIM_CASE := tests/cases/trim_reroute
+LP_TRIM_CASE_DIR := $(LP_BUILD)/trim-case
+
+.PHONY: lp-trim-reroute-case
+lp-trim-reroute-case: lp-route
+	@rm -rf $(LP_TRIM_CASE_DIR) && mkdir -p $(LP_TRIM_CASE_DIR)
+	@ln -s ../route $(LP_TRIM_CASE_DIR)/route
+	@if FLOW_RESULTS=$(LP_TRIM_CASE_DIR) FLOW_STAGE=trim FLOW_THREADS=$(LAYOUT_THREADS) FLOW_SDC=$(FUNC_SDC) \
+	    FLOW_VARIANT=lp TRIM_REROUTE=$(LP_TRIM_CASE)/stale.txt EXTRACT_TOOL=$(OPENROAD) \
+	    $(LAYOUT) flow/trim.tcl > $(LP_TRIM_CASE_DIR)/trim.log 2>&1; then \
+	  echo "lp-trim-reroute-case: the stage ran on a stale marker"; exit 1; \
+	fi
+	@grep -qF "$$(cat $(LP_TRIM_CASE)/expected.txt)" $(LP_TRIM_CASE_DIR)/trim.log || \
+	  { echo "lp-trim-reroute-case: the stage stopped without '$$(cat $(LP_TRIM_CASE)/expected.txt)'"; exit 1; }
+	@echo "lp-trim-reroute-case: the stale marker stops the stage"

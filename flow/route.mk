@@ -48,12 +48,32 @@ $(CONGESTION_PICTURE): $(BUILD)/route/$(TOP).guide scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(BUILD)/route/$(TOP)_global.def $< \
 	  "$$(cat $(BUILD)/route/$(TOP)_guide_adjustment.txt)" $@ $(CONGESTION_REPORT) $(KIT_LEFS)
 
-# the finished database, DEF and netlists
+# a derivative's ECO on the routed database: clock sinks moved into their region's range, listed
+# nets routed again, each round extracted as sign-off extracts
+TRIM_DB := $(BUILD)/trim/$(TOP).odb
+TRIM_REROUTE ?=
+
+.PHONY: trim
+trim: $(TRIM_DB)
+
+$(BUILD)/trim/inputs.sha: $(ROUTE_DB) FORCE
+	$(call content_stamp,$(BUILD)/route/inputs.sha $(FLOW_COMMON) flow/trim.tcl flow/extract.tcl $(TRIM_REROUTE) $(ROUTE_TOOL_HOOK),$(LAYOUT_VERSION) $(shell $(OPENROAD) -version))
+
+$(TRIM_DB): export TRIM_REROUTE := $(TRIM_REROUTE)
+$(TRIM_DB): export EXTRACT_TOOL := $(OPENROAD)
+$(TRIM_DB): $(BUILD)/trim/inputs.sha
+	$(call layout_stage,trim)
+	@echo "trim: $$(paste -sd' ' $(BUILD)/trim/trim_summary.txt)"
+
+# the finished database, DEF and netlists, from the routing stage or the stage that FINAL_FROM names
+FINAL_FROM ?= route
+
 final: $(FINAL_DEF)
 
-$(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
-	$(call content_stamp,$(BUILD)/route/inputs.sha $(FLOW_COMMON) flow/final.tcl,$(LAYOUT_VERSION))
+$(BUILD)/final/inputs.sha: $(BUILD)/$(FINAL_FROM)/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/$(FINAL_FROM)/inputs.sha $(FLOW_COMMON) flow/final.tcl,$(LAYOUT_VERSION))
 
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_PHYSICAL_NETLIST) &: export FINAL_FROM := $(FINAL_FROM)
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_PHYSICAL_NETLIST) &: $(BUILD)/final/inputs.sha
 	$(call layout_stage,final)
 

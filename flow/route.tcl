@@ -13,14 +13,7 @@ if {[info exists ::env(ROUTE_TOOL_HOOK)] && $::env(ROUTE_TOOL_HOOK) ne ""} {
   source $::env(ROUTE_TOOL_HOOK)
 }
 
-set summary_file $stage_dir/route_summary.txt
-file delete -force $summary_file
-
-proc record {name value} {
-  set summary [open $::summary_file a]
-  puts $summary "$name $value"
-  close $summary
-}
+start_summary route
 
 proc record_timing {label} {
   record ${label}_setup_wns_slow_ns [format %.3f [sta::worst_slack -max -scene slow]]
@@ -72,17 +65,6 @@ proc clear_congestion {file} {
     odb::dbMarkerCategory_destroy $category
   }
   file delete -force $file
-}
-
-# violations left in a detailed route report
-proc router_violations {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set report [open $file]
-  set count [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-  return $count
 }
 
 # a diode beside the first gate of each input, against long chip-level wires on the block's inputs
@@ -185,15 +167,6 @@ proc extract {} {
   read_sdc $::env(FLOW_SDC)
   set_false_path -from [get_ports scan_en]
   read_corner_spefs $spefs
-}
-
-# master and place of every cell, to find what a repair changed
-proc cell_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $places
 }
 
 # design rules and hold on the extracted wires; the global-route estimate misses the coupling of the

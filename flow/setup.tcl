@@ -45,3 +45,37 @@ proc save_stage {} {
   write_def $::stage_dir/$::design.def
   write_verilog $::stage_dir/$::design.v
 }
+
+# a stage's figures, a line each, in its folder's NAME_summary.txt
+proc start_summary {name} {
+  set ::summary_file $::stage_dir/${name}_summary.txt
+  file delete -force $::summary_file
+}
+
+proc record {name value} {
+  set summary [open $::summary_file a]
+  puts $summary "$name $value"
+  close $summary
+}
+
+# violations left in a detailed route report
+proc router_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $count
+}
+
+# master and place of every cell but fill, to find what a repair changed
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  return $places
+}
