@@ -185,14 +185,16 @@ DR-19 from the review of release 1.1-lp, the power derivative.
      - Each inferred gate is copied for every compact group of its
        registers and drives it in the place of a leaf buffer, moving up to
        the level that feeds the leaf where its registers would otherwise
-       fall outside their region's range. Insertion is budgeted at 2.75 ns
-       and skew at 0.6 ns, and each gate's enable is timed to its own clock
-       pin.
+       fall outside their region's range. After routing, the trim stage puts
+       a delay cell ahead of a gate whose registers still arrive early and
+       lifts one that arrives late. Insertion is budgeted at 2.75 ns and skew
+       at 0.6 ns, and each gate's enable is timed to its own clock pin.
      - The project's clock report, with a row per inferred gate (clock pin
        arrival, its registers' range against the region's, enable slack at
        both corners); its case clock-report-inferred-case, an inferred gate
-       left an extra stage, must fail it. On the 1.1-lp layout 22 of 789
-       gates still fall up to 0.141 ns outside (open, runs/lp-1.rst).
+       left an extra stage, must fail it. On the 1.1-lp layout with the
+       trim stage every gate's registers lie within 0.027 ns of their
+       region's range, against the 0.05 ns allowed (runs/lp-2.rst).
    * - DR-19
      - medium
      - Release 1.1-lp, the power goal. 45.0 mW is what the stock trees drew.

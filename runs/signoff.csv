@@ -28,16 +28,16 @@ garonne_sic_eco1,synth_cells,46986
 garonne_sic_eco1,timed_endpoints,28270
 garonne_sic_eco1,wire_length_um,3.81575e+06
 garonne_sic_lp,bench_update_cycles,4180
-garonne_sic_lp,cell_area_um2,868597
+garonne_sic_lp,cell_area_um2,869424
 garonne_sic_lp,core_area_um2,4.22474e+06
 garonne_sic_lp,die_area_um2,4.31691e+06
 garonne_sic_lp,excepted_endpoints,1308
 garonne_sic_lp,exceptions,28
-garonne_sic_lp,hold_slack_ns,0.049953
+garonne_sic_lp,hold_slack_ns,0.050687
 garonne_sic_lp,max_delays_ns,139.854
 garonne_sic_lp,period_ns,8.474
-garonne_sic_lp,power_mw,44.4845
-garonne_sic_lp,setup_slack_ns,0.548043
+garonne_sic_lp,power_mw,44.5161
+garonne_sic_lp,setup_slack_ns,0.483189
 garonne_sic_lp,synth_cells,43208
 garonne_sic_lp,timed_endpoints,29796
-garonne_sic_lp,wire_length_um,3.7515e+06
+garonne_sic_lp,wire_length_um,3.75344e+06
