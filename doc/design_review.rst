@@ -173,7 +173,10 @@ DR-19 from the review of release 1.1-lp, the power derivative.
        corners at once, on the new tree's SRAM clock arrivals, and the
        sign-off times hold at both corners in both modes.
      - The tree stage's SRAM input hold at slow and fast (memory_input_hold_ns),
-       and the sign-off's hold items of both modes at both corners.
+       and the sign-off's hold items of both modes at both corners. On the
+       1.1-lp layout the tree stage placed 827 delay cells (857 in 1.1) and
+       left 0.101 ns of memory input hold, and sign-off hold is +0.051 ns
+       (run lp-signoff-3).
    * - DR-18
      - high
      - Release 1.1-lp, the inferred gate's stage. Registers that load only

@@ -533,7 +533,7 @@ Release 1.1-lp is the RTL of release 1.1 laid out again for power, and
 replaces release 1.1 without a change at the chip level. Its function,
 register map and VERSION (0x0101), its outline, pins and pin order, its
 modes, constraints and port budgets, and the clocks of its scan chains are
-those of release 1.1. It draws 44.48 mW on the sign-off workload at the
+those of release 1.1. It draws 44.52 mW on the sign-off workload at the
 typical corner, against 50.09 mW for release 1.1.
 
 What differs inside is the clock structure. Synthesis infers 231 clock gates
@@ -542,7 +542,10 @@ gates, and the layout copies them into 789 gates of at most six registers
 each. Their test enable is on scan_en, or on an OR with scan_en where
 synthesis used it as a second enable term, so scan shift clocks every
 register, as in release 1.1. The trees below the spine taps use smaller buffers, and
-the taps are buf_8.
+the taps are buf_8. After routing, 22 gates got a delay cell ahead of their
+clock pin and 20 moved one tree level up, so that their registers arrive
+with the rest of their region, and u_res5's clock pins got a buffer of
+their own.
 
 Scan
 ~~~~
@@ -609,7 +612,7 @@ Views
 and the abstract into views/1.1-lp. The abstract has the pins of release 1.1
 at the same places. The timing models agree with flat timing of the layout
 within 2.8 ps in every port group (scan_out hold in shift), and the
-stand-alone SDCs with the flow's constraints within 1.4 ps. They differ from
+stand-alone SDCs with the flow's constraints within 1.3 ps. They differ from
 those of release 1.1 by the new trees' clock arrivals at the port registers;
 a chip that closed timing with release 1.1's models should time the block
 again with these.

@@ -64,8 +64,13 @@ update region's earliest registers, against which u_res5 is measured:
      -
      -
 
-The first trial of the stage stopped in round 3, where a cell of round 2
-already had the name that the new one was given; names now carry the round.
+The first trial of the stage timed each round on the layout tool's own
+extraction. It brought every gate within 0.03 ns by that extraction, but the
+clock report on OpenROAD's extraction still found five gates of u_dcd_control
+up to 0.089 ns outside and u_res5 at the end of its range. The second trial
+stopped in round 3, where a cell of round 2 already had the name that the new
+one was given; names now carry the round. The third is the stage as
+committed.
 
 Results
 -------

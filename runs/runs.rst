@@ -211,3 +211,23 @@ cell area without fill.
      - 1
      - 0.869
      - lp-1.rst
+   * - lp-2
+     - 1e087c1
+     - 1.1-lp trim stage, three trials on the routed candidate; clock report and routing check pass
+     - +0.483
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 0.869
+     - lp-2.rst
+   * - lp-signoff-3
+     - 75149b8
+     - sign-off of the trimmed 1.1-lp layout with --record and every project step: SIGNOFF PASS, 30 passed; 44.52 mW
+     - +0.483
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 0.869
+     - lp-2.rst
