@@ -137,3 +137,39 @@ case, the scan flush and reset check with their cases, the floorplan and GDS
 checks, and the trim stage's case, which must stop on a listed net whose
 marker is not on its wire. The rebuilt timing models replace those of commit
 c506d10; the abstract is unchanged.
+
+Rebuild of every release
+------------------------
+
+Run signoff-7 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit bbbf29d with an empty build folder (3 h 29 min). It built release
+1.0, the ECO of release 1.1 and the layout of release 1.1-lp, and ran the
+sign-off command and the project's steps on each:
+
+::
+
+  SIGNOFF PASS garonne_sic: 31 passed; not applicable: frozen, levels, record
+  SIGNOFF PASS garonne_sic_eco1: 32 passed; not applicable: levels, record
+  SIGNOFF PASS garonne_sic_lp: 30 passed; not applicable: frozen, levels, faults, record
+  45 passed, 1 open, 0 failed
+  open, as signoff/pending lists them:
+  reset-known-routed  release 1.0: scan_out[0], [1] and [3] are unknown ...
+
+The final DEFs of 1.0 and 1.1 equal those of run signoff-6 line for line,
+and that of 1.1-lp equals the layout of run lp-signoff-3. The recorded
+figures and the rebuilt views equal the committed ones, so the clone was left
+without a change.
+
+Release run
+-----------
+
+Run release-5 is ``signoff run signoff/garonne_sic_lp.toml --release`` on the
+build of run signoff-7 (19 minutes):
+
+::
+
+  PASS  routing      6 of 6 items passed, 380 s
+  figures: ... power_mw=44.516 period_ns=8.474 setup_slack_ns=0.48319 hold_slack_ns=0.050687 ...
+  SIGNOFF PASS garonne_sic_lp: 31 passed; not applicable: frozen, levels, faults
+
+Its figures lie within the committed record of run lp-signoff-3.

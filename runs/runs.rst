@@ -231,3 +231,23 @@ cell area without fill.
      - 0
      - 0.869
      - lp-2.rst
+   * - signoff-7
+     - bbbf29d
+     - make signoff from an empty build: 1.0, 1.1 and 1.1-lp SIGNOFF PASS; 45 steps passed, 1 open (1.0 reset check, listed)
+     - +0.623 / +0.623 / +0.483
+     - 0
+     - +0.050 / +0.050 / +0.051
+     - 0
+     - 0 / 0 / 0
+     - 0.876 / 0.888 / 0.869
+     - lp-2.rst
+   * - release-5
+     - bbbf29d
+     - release run of 1.1-lp: SIGNOFF PASS, 31 passed
+     - +0.483
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 0.869
+     - lp-2.rst
