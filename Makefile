@@ -45,10 +45,12 @@ endif
 # a stage depends on a stamp that holds the sums of its inputs and settings; the stamp is rewritten
 # only when they change, so a stage is redone on a change of content, never of a date
 # $(call content_stamp,FILES,WORDS)
+# the sums go to a file of the recipe's own shell first, since the lanes of make signoff can stamp the
+# same shared input at once
 define content_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.next
-@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+@next=$@.next.$$$$; { sha256sum $(1); echo '$(2)'; } > $$next && \
+  if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 endef
 
 # lint
@@ -129,7 +131,10 @@ include flow/cts.mk
 include flow/route.mk
 include tools/sim.mk
 include eco/eco.mk
+include eco/eco2.mk
 include flow/lp.mk
+include eco/base.mk
+include flow/eco2.mk
 
 # equivalence of the placed and stitched netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
@@ -153,10 +158,46 @@ SIGNOFF_STEPS := rc-check views signoff-run power-breakdown power-breakdown-case
   reset-known-routed reset-known-routed-case floorplan-check gds-check clock-report-case clock-report-enable-case \
   route-overflow-case model-check-views-case handoff-sdc-check-case
 
-# release 1.0 first, then release 1.1, the ECO on its routed database (eco/eco.mk), then release
-# 1.1-lp, the 1.1 RTL laid out again for power (flow/lp.mk)
+# every layout first, in the order in which they build on each other: release 1.0, release 1.1 (the
+# ECO on its routed database, eco/eco.mk), then release 1.1-lp (flow/lp.mk, which takes the pins of
+# 1.1) beside release 1.2 (flow/eco2.mk, in the metal of 1.1). The steps of the releases then run in
+# SIGNOFF_LANES lanes side by side, each lane one step after another, with a summary of its own
+SIGNOFF_LANES := 3
+SIGNOFF_LAYOUTS := final gds eco-layout eco-gds eco-reference
+SIGNOFF_LAYOUTS_BESIDE := lp-gds eco2-source eco2-synth eco2-layout eco2-gds eco2-reference
+SIGNOFF_LANE_STEPS := 1.0+1.1-lp 1.1 1.2
+SIGNOFF_STEPS_1.0+1.1-lp := $(SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)
+SIGNOFF_STEPS_1.1 := $(ECO_SIGNOFF_STEPS)
+SIGNOFF_STEPS_1.2 := $(ECO2_SIGNOFF_STEPS)
+
+.PHONY: signoff-layouts $(addprefix signoff-lane-,$(SIGNOFF_LANE_STEPS))
+
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS),build/signoff_summary.txt)
+	@rm -f build/signoff_summary*.txt
+	@$(MAKE) --no-print-directory signoff-layouts; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory -k -j$(SIGNOFF_LANES) $(addprefix signoff-lane-,$(SIGNOFF_LANE_STEPS)); status=$$?; \
+	fi; \
+	cat $(foreach part,layouts layouts_lp layouts_1.2 $(SIGNOFF_LANE_STEPS),build/signoff_summary_$(part).txt) \
+	  > build/signoff_summary.txt 2> /dev/null; \
+	echo "== make signoff"; cat build/signoff_summary.txt; \
+	echo "$$(grep -c '^PASS' build/signoff_summary.txt) passed, $$(grep -c '^OPEN' build/signoff_summary.txt) open," \
+	  "$$(grep -c '^FAIL' build/signoff_summary.txt) failed"; \
+	exit $$status
+
+signoff-layouts:
+	$(call run_steps,$(SIGNOFF_LAYOUTS),build/signoff_summary_layouts.txt)
+	@$(MAKE) --no-print-directory -j2 signoff-layouts-lp signoff-layouts-1.2
+
+.PHONY: signoff-layouts-lp signoff-layouts-1.2
+signoff-layouts-lp:
+	$(call run_steps,lp-gds,build/signoff_summary_layouts_lp.txt)
+
+signoff-layouts-1.2:
+	$(call run_steps,$(filter-out lp-gds,$(SIGNOFF_LAYOUTS_BESIDE)),build/signoff_summary_layouts_1.2.txt)
+
+$(addprefix signoff-lane-,$(SIGNOFF_LANE_STEPS)): signoff-lane-%:
+	$(call run_steps,$(SIGNOFF_STEPS_$*),build/signoff_summary_$*.txt)
 
 # the scan flush and the reset check on the routed netlist that is handed off, which has the trees, the
 # SRAM hold delay cells, the repair buffers on scan paths and the antenna diodes; routing keeps the
@@ -186,7 +227,7 @@ define run_steps
 for step in $(1); do \
   start=$$SECONDS; \
   echo "== $$step"; \
-  if $(MAKE) --no-print-directory $$step; then result=PASS; \
+  if $(MAKE) -j1 --no-print-directory $$step; then result=PASS; \
   elif grep -q "^$$step " signoff/pending; then result=OPEN; \
   else result=FAIL; status=1; fi; \
   printf '%-4s  %-22s %5d s\n' $$result $$step $$((SECONDS - start)) >> $(2); \
@@ -233,10 +274,12 @@ power-breakdown-case:
 # continuous integration
 CI_STEPS := vectors-check model-check rtl-lint bench proofs proofs-case rc-check route-overflow-case synth \
   reset-known reset-known-case place \
-  floorplan-check floorplan-check-case scan-flush scan-flush-case equivalence early eco-source eco-vectors-check eco-bench
+  floorplan-check floorplan-check-case scan-flush scan-flush-case equivalence early eco-source eco-vectors-check eco-bench \
+  eco2-source eco2-vectors-check eco2-bench
 
 ci:
 	$(call run_steps,$(CI_STEPS),$(BUILD)/ci_summary.txt)
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) build/signoff build/signoff-bench build/signoff-bench-eco1 build/signoff_summary.txt
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) build/signoff build/signoff-bench build/signoff-bench-eco1 \
+	  build/signoff-bench-eco2 build/signoff_summary*.txt

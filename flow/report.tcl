@@ -25,3 +25,20 @@ puts $out [format "hold_slack_%s_%s_ns %.4f" $mode $corner [sta::worst_slack -mi
 close $out
 report_checks -path_delay max -group_path_count 3 -digits 3 > [file rootname $::env(REPORT_OUT)]_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 > [file rootname $::env(REPORT_OUT)]_hold.rpt
+
+# worst setup and hold through each net of a list, for the nets that a metal change routed again
+if {[info exists ::env(REPORT_NETS)]} {
+  set listing [open $::env(REPORT_NETS)]
+  set names [split [string trim [read $listing]] \n]
+  close $listing
+  set out [open [file rootname $::env(REPORT_OUT)]_nets.txt w]
+  foreach name $names {
+    set slacks {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -through [get_nets $name] -path_delay $delay -group_path_count 1]
+      lappend slacks [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    puts $out "$name [join $slacks { }]"
+  }
+  close $out
+}

@@ -4,7 +4,7 @@
 Standard cells are shown by their density in grey, memories in blue, and the
 cells whose names match the given patterns in red.
 
-Usage: eco_picture.py DEF OUT.png WIDTH --lef LEF.. --mark PATTERN..
+Usage: eco_picture.py DEF OUT.png WIDTH --lef LEF.. --mark PATTERN.. [--mark-size PIXELS]
 """
 
 import argparse
@@ -77,6 +77,7 @@ def main():
     parser.add_argument("width", type=int)
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--mark", nargs="+", required=True)
+    parser.add_argument("--mark-size", type=int, default=3)
     arguments = parser.parse_args()
     width, patterns = arguments.width, arguments.mark
     units, (x0, y0, x1, y1), cells = read_def(arguments.def_path)
@@ -115,9 +116,12 @@ def main():
         h = int(size[1] * units * scale)
         image[row:row + h, column:column + w] = (150, 170, 215)
 
-    # marked cells, three pixels wide
+    # marked cells, three pixels wide unless told; a wider mark gets a dark ring to stand out
+    half = arguments.mark_size // 2
     for column, row in marked:
-        image[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = (220, 30, 30)
+        if half > 1:
+            image[max(0, row - half - 1):row + half + 2, max(0, column - half - 1):column + half + 2] = (60, 0, 0)
+        image[max(0, row - half):row + half + 1, max(0, column - half):column + half + 1] = (220, 30, 30)
 
     write_png(arguments.out_path, np.ascontiguousarray(image[::-1]))
     print(f"eco_picture: {len(marked)} marked cells of {len(cells)}, {width} x {height} pixels")

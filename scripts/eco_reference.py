@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Writes the reference netlist of release 1.1: the synthesis of the patched copy, with the gates of
-every module that the patch leaves unchanged taken from the synthesis of release 1.0.
+"""Writes the reference netlist of a functional ECO: the synthesis of the patched copy, with the gates
+of every module that the patch leaves unchanged taken from the earlier release's netlist (for release
+1.1 the synthesis of release 1.0, for release 1.2 the reference of release 1.1).
 
 Usage: eco_reference.py LIBERTY HIERARCHY OLD.tsv OLD.v NEW.tsv NEW.v WORK_DIR CHANGED_MODULE...
 
 HIERARCHY is the hierarchical netlist of the new synthesis, which gives each instance its module.
-OLD and NEW are the flat netlists of releases 1.0 and 1.1, as Verilog and as the tables of
+OLD and NEW are the flat netlists of the earlier release and of the copy, as Verilog and as the tables of
 flow/eco_netlist.tcl. WORK_DIR gets garonne_sic.v and reference.txt.
 
 An instance belongs to the old netlist when neither its module nor a module below it changed. Its
@@ -493,20 +494,20 @@ def main():
         report.write(f"changed modules: {' '.join(sorted(changed))}\n")
         if unknown:
             report.write(f"changed modules with no instance: {' '.join(sorted(unknown))}\n")
-        report.write(f"instances kept from release 1.0: {len(kept)}\n")
+        report.write(f"instances kept from the earlier release: {len(kept)}\n")
         for path in kept:
             report.write(f"  {path}\t{module_base(paths[path])}\n")
-        report.write(f"cells from release 1.0: {len(old_cells)}\n")
+        report.write(f"cells from the earlier release: {len(old_cells)}\n")
         report.write(f"cells from the synthesis of the copy: {len(new_cells)}\n")
-        report.write(f"border nets read by release 1.0 cells: {len(old_border)}\n")
+        report.write(f"border nets read by cells of the earlier release: {len(old_border)}\n")
         report.write(f"border nets read by cells of the copy: {len(new_border)}\n")
-        report.write(f"border cells copied: {by_part['old']} from release 1.0, {by_part['new']} from the copy\n")
+        report.write(f"border cells copied: {by_part['old']} from the earlier release, {by_part['new']} from the copy\n")
         for cell, inst, part, *_rest in copies:
             report.write(f"  {cell}\t{part}\t{inst}\n")
         report.write(f"border nets given a copy to avoid a loop: {len(forced)}\n")
         report.write(f"output port buffers: {len(port_lines)}\n")
-        report.write(f"nets of the copy renamed for a clash with release 1.0: {clashes}\n")
-    print(f"eco_reference: {len(old_cells)} cells from release 1.0 in {len(kept)} instances, "
+        report.write(f"nets of the copy renamed for a clash with the earlier release: {clashes}\n")
+    print(f"eco_reference: {len(old_cells)} cells from the earlier release in {len(kept)} instances, "
           f"{len(new_cells)} from the copy; {len(old_border)} + {len(new_border)} border nets, "
           f"{len(copies)} cells copied, {len(port_lines)} port buffers")
 
