@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, and again
 later, by reviewers who had no part in it. Each finding below gives the
 failing case, its severity, the fix taken into the plan, and the test or run
 that covers it. Cases DR-11 to DR-14 come from the second review, DR-15
-and DR-16 from the review of release 1.1, the counter clear, and DR-17 to
-DR-19 from the review of release 1.1-lp, the power derivative.
+and DR-16 from the review of release 1.1, the counter clear, DR-17 to
+DR-19 from the review of release 1.1-lp, the power derivative, and DR-20 to
+DR-23 from the review of release 1.2, the equalizer's start gain made in the
+metal layers.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +213,88 @@ DR-19 from the review of release 1.1-lp, the power derivative.
        idle in most of their region's open cycles.
      - make signoff's power breakdown of every release (runs/power-1.rst),
        and the breakdown of each 1.1-lp layout against 1.1.
+   * - DR-20
+     - high
+     - Release 1.2, the build of earlier releases. The copy of 1.1 is made
+       from every patch in eco/, and 1.1-lp is laid out from that copy. With
+       the patches of 1.2 beside those of 1.1, the next make signoff builds
+       1.1 from the 1.2 RTL. The ECO stage then brings u_eqs DIN[27],
+       DIN[28] and reg_rdata[1:0] into the 1.0 database as new cones, 1.1-lp
+       reads VERSION 0x0102, and 1.2 starts from a 1.1 that no chip carries.
+       Taken from the names of the patched files, the changed modules also
+       leave reg_port out of the 1.2 reference, because VERSION changes in
+       garonne_pkg.
+     - The patches of 1.2 are in eco/1.2/ and are applied to a copy of the
+       1.1 copy in build/garonne_sic_eco2. The copies of 1.1 and 1.1-lp keep
+       only the patches of 1.1. The 1.2 reference takes eq_region, reg_port
+       and the top level from the 1.2 synthesis, and sram_256x32 too, the
+       wrapper of u_eqs, whose instance holds the last gates of the clear's
+       write data after synthesis.
+     - make signoff rebuilds 1.1 and 1.1-lp as released (eco2-base-check
+       against the fingerprint of DR-23, lp-rebuild-check against the 1.1-lp
+       layout of run signoff-7). eco2-reference-equivalence proves the 1.2
+       reference equal to the 1.2 RTL, and its case eco2-reference-case
+       fails on the 1.1 reference.
+   * - DR-21
+     - high
+     - Release 1.2, the frozen layers. The router of a routed database moves
+       neighbouring nets and clock wiring whatever their wire type. The 1.1
+       ECO routed 1,000 existing nets and 806 new ones, and the sign-off
+       counted 1,979 rerouted (run eco1-1). Clock pins in the equalizer band
+       are reached through Via4 from Metal5 wiring, and a changed net that
+       has Metal5 wiring cannot be cut there. Routed that way, a correct
+       change fails the frozen layers.
+     - The changed nets are routed alone on Metal2 to Metal4, in a session
+       on the 1.1 layout with every other net held, and their wiring is
+       joined into the patched layout. Nets are cut and joined only where
+       they have no shape on Metal5 or above, and the stage stops if a
+       change would need one. TopVia2 and TopMetal2 stay out of the frozen
+       layers, because they hold no shape and routing.top_layer keeps them
+       empty.
+     - The frozen check of garonne_sic_eco2 with 1.1 as both start and
+       final (make eco2-frozen-trial; the command refuses a final file equal
+       to its start, so the final is the 1.1 layout written again by the
+       layout tool), which passes with every figure at 0 (run eco2-1).
+       eco2-upper-case, in which a table that cuts a net with Metal5 wires
+       stops the stage. SIGNOFF PASS of 1.2 with cells added, removed,
+       resized and moved at 0 and nets rerouted equal to the stage's list of
+       changed nets (runs eco2-1 and signoff-8).
+   * - DR-22
+     - medium
+     - Release 1.2, the documents. With the constants changed only in a
+       patched copy, Resampler and equalizer arithmetic would still give
+       w_h,3 = 2,048, a filter that starts at the mean of the channels and
+       first soft symbols at that mean, and Interface would give VERSION as
+       0x0101 only. At 4,096 the filter starts at twice the mean, and a
+       signal of 8,192 per component gives first soft symbols of 16,384.
+     - The documents describe every release. Interface gives VERSION by
+       release. Resampler and equalizer arithmetic gives the clear's initial
+       state by release, with the starting gain, the first soft symbols and
+       the level that saturates them. Integration has a section on 1.2 with
+       the masks that it changes.
+     - Bench on the 1.2 copy: VERSION and the first soft symbols after a
+       clear against the model, both seen to fail on the 1.1 copy (run
+       eco2-1). The two faults of the 1.2 configuration must each fail the
+       bench.
+   * - DR-23
+     - medium
+     - Release 1.2, its base. The frozen start and the mask comparison both
+       use the 1.1 layout that the same make signoff has just rebuilt. A
+       rebuild that drifts, after a tool update, a flow edit or the case of
+       DR-20, makes base_layers compare 1.2 with a 1.1 that no chip carries,
+       and pass.
+     - A fingerprint of release 1.1's final layout (its placed cells and the
+       shapes of each GDS layer) is committed, and the 1.2 stage stops when
+       the rebuilt 1.1 does not match it.
+     - eco2-base-check in make signoff, and its faulty case eco2-base-case,
+       in which a 1.1 layout with one cell moved stops the stage.
+
+The review of release 1.2 worked through ordinary operation, resets and
+limits, the metal-only method and the budgets, and found the following sound.
+The value 4,096 fits the coefficient format, and with 32-bit products, 33-bit
+sums and a 40-bit accumulator nothing overflows. The model's centre constant
+and its vectors are the only other places that hold 2,048. The change fits in
+the spare cells of one band. No register, clock net or scan chain changes, so
+scan, the reset check and the clock targets are those of release 1.1.
+Equivalence closes once reg_port is among the changed modules, because the
+equalizer's multipliers are release 1.0's gates in both netlists.

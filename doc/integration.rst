@@ -616,3 +616,140 @@ stand-alone SDCs with the flow's constraints within 1.3 ps. They differ from
 those of release 1.1 by the new trees' clock arrivals at the port registers;
 a chip that closed timing with release 1.1's models should time the block
 again with these.
+
+Release 1.2
+-----------
+
+Release 1.2 is a change in the metal layers of release 1.1's routed layout,
+made on the base layers of release 1.1. The sections above and those of
+release 1.1 still hold, and this section gives what release 1.2 changes.
+The mask comparison and the counts of spare cells used and left come from
+run eco2-1 (runs/eco2-1.rst).
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The ports, pins, outline, constraints and port budgets are those of release
+1.1. VERSION (0x15) reads 0x0102, and firmware tells release 1.2 from 1.1 by
+it. Every other register reads as in release 1.1. After a clear the
+equalizer's centre feedforward coefficient w_h,3 is 4,096 (0.25) on each
+channel in place of 2,048 (0.125), so a signal of about 4,096 per component
+starts at the decision amplitude (Resampler and equalizer arithmetic, section
+Clear and initial state). No register, clock net or scan chain changes, and
+the chains and their lengths are those of release 1.1.
+
+Masks
+~~~~~
+
+A chip whose wafers carry the base layers of release 1.1 takes release 1.2
+with new masks for the layers that the change touches. The change is held to
+Metal1 to Metal4 and Via1 to Via3, and the sign-off's [frozen] table holds
+the base layers and the layers from Via4 to TopMetal1. The table gives the
+layer-by-layer comparison of the 1.1 and 1.2 GDS (``make eco2-masks``), in
+shapes removed and added. Seven masks change: Metal1 to Metal4 and Via1 to
+Via3. The pin, text and resistor types of those layers, every layer below
+Metal1, the placed kit cells and every layer from Via4 up are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer (GDS number)
+     - shapes removed
+     - shapes added
+     - mask changed
+   * - Metal1 (8/0)
+     - 11
+     - 13
+     - yes
+   * - Via1 (19/0)
+     - 11
+     - 13
+     - yes
+   * - Metal2 (10/0)
+     - 67
+     - 90
+     - yes
+   * - Via2 (29/0)
+     - 17
+     - 36
+     - yes
+   * - Metal3 (30/0)
+     - 51
+     - 270
+     - yes
+   * - Via3 (49/0)
+     - 4
+     - 71
+     - yes
+   * - Metal4 (50/0)
+     - 7
+     - 113
+     - yes
+   * - every other layer, and the kit cells
+     - 0
+     - 0
+     - no
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO of release 1.1 placed three groups of spare cells in each of the
+filter, update and equalizer bands. Each group holds two each of
+sg13g2_inv_2, sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_mux2_1 and sg13g2_buf_2
+with their inputs tied low, and two scan registers (sg13g2_sdfrbpq_1), so
+each band holds six cells of each type. Release 1.2 takes its five cells
+from the equalizer band: a MUX2 for the centre coefficient, whose spare's tie
+also turns off the clear's term in an and-or gate of release 1.1, and a
+NAND2, a NOR2 and two MUX2 for VERSION near the register port. The stage
+takes the nearest free spare of each type (flow/eco2.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - placed in each band
+     - filter band, used and left
+     - update band, used and left
+     - equalizer band, used and left
+   * - sg13g2_inv_2
+     - 6
+     - 0 and 6
+     - 0 and 6
+     - 0 and 6
+   * - sg13g2_nand2_2
+     - 6
+     - 0 and 6
+     - 0 and 6
+     - 1 and 5
+   * - sg13g2_nor2_2
+     - 6
+     - 0 and 6
+     - 0 and 6
+     - 1 and 5
+   * - sg13g2_mux2_1
+     - 6
+     - 0 and 6
+     - 0 and 6
+     - 3 and 3
+   * - sg13g2_buf_2
+     - 6
+     - 0 and 6
+     - 0 and 6
+     - 0 and 6
+   * - sg13g2_sdfrbpq_1, scan register
+     - 6
+     - 0 and 6
+     - 0 and 6
+     - 0 and 6
+
+Release 1.1-lp carries no spare cells, so a chip on its base layers cannot
+take release 1.2 or any other metal fix.
+
+Views
+~~~~~
+
+The views of release 1.2 are made with the rules of ``make views`` from the
+1.2 layout in build/garonne_sic_eco2, and the timing models and the abstract
+are copied into views/1.2. The abstract has the pins and outline of release
+1.1, which the [frozen] table holds. The views of releases 1.0, 1.1 and
+1.1-lp stay in views/, views/1.1 and views/1.1-lp.

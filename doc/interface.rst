@@ -4,10 +4,14 @@ Interface
 garonne_sic has four clock domains and five interfaces. Every port is a plain
 scalar or vector, and every data port is registered close to its pin.
 
-This specification covers releases 1.0 and 1.1. Release 1.1 adds a counter
-clear and a version register (see Counter clear) and keeps the ports, timing
-budgets and every other behaviour of release 1.0. It is made as a change on
-the release 1.0 layout.
+This specification covers releases 1.0, 1.1, 1.1-lp and 1.2. Release 1.1
+adds a counter clear and a version register (see Counter clear) and keeps the
+ports, timing budgets and every other behaviour of release 1.0. It is made as
+a change on the release 1.0 layout. Release 1.1-lp is release 1.1 laid out
+again and behaves as release 1.1. Release 1.2 changes the equalizer's
+centre coefficient after a clear (Resampler and equalizer arithmetic, section
+Clear and initial state) and the value of VERSION, and keeps everything else
+of release 1.1. It is made in the metal layers of the release 1.1 layout.
 
 Ports
 -----
@@ -391,7 +395,7 @@ The last column gives the release that introduced each register.
      - VERSION
      - RO
      - [15:8] major, [7:0] minor
-     - 0x0101
+     - by release
      - release of the block
      - 1.1
    * - 0x18
@@ -426,7 +430,22 @@ The last column gives the release that introduced each register.
 STATUS.clears is counted on clk_dsp and only rst_dsp_n resets it. Like every
 status field it is read from the snapshot of the last transfer. In release
 1.0 the addresses 0x06, 0x15 and 0x18 to 0x1B are unused and STATUS[3:2]
-reads 0. VERSION therefore reads 0 in release 1.0 and 0x0101 in release 1.1.
+reads 0. VERSION reads the release of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - VERSION (0x15)
+   * - 1.0
+     - 0, an unused address
+   * - 1.1 and 1.1-lp
+     - 0x0101
+   * - 1.2
+     - 0x0102
+
+Releases 1.1 and 1.1-lp read the same value because they have the same
+function and register map.
 
 The exact arithmetic of each field is given in the specification.
 

@@ -323,3 +323,99 @@ the range at both corners is kept. Hold is then repaired, the changed nets
 are routed again, and the round repeats on a new extraction, four times at
 most. The same stage routes again the nets that flow/variant_lp_reroute.txt
 lists from markers of the sign-off's routing check.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two constants of release 1.1. After a clear the
+equalizer's centre feedforward coefficient w_h,3 is 4,096 + 0j (0.25) on each
+channel in place of 2,048 (0.125), and VERSION (0x15) reads 0x0102. The
+register map, the residual output, the clear's timing and every other
+constant are those of release 1.1.
+
+The specification gives the equalizer's convergence for signals of about
+4,000 per component (Resampler and equalizer arithmetic, section Equalizer).
+Release 1.1 starts the filter at the mean of the eight channels, so at that
+level the first soft symbols come out at half the decision amplitude, and
+LMS spends its first symbols raising every coefficient before the error
+reflects the channel. With 4,096 the filter starts at twice the mean, and
+such a signal starts at the decision amplitude (Resampler and equalizer
+arithmetic, section Clear and initial state).
+
+Release 1.2 is made in the metal layers of release 1.1's routed layout, as a
+chip whose base layers carry release 1.1 would take it. Every cell of 1.1,
+spares and fill included, keeps its master, place and orientation, and no
+cell is added, removed, resized or moved. The change is held to Metal1 to
+Metal4 and Via1 to Via3. Metal5 and the layers above keep their shapes,
+because they carry the recording-bus corridor, the regional spines, the
+upper clock wiring, the macro straps, the trunk and the core straps.
+
+The clear's term of u_eqs write-data bit 27 is formed by an and-or gate that
+release 1.1 already has. Its output net runs on Metal5, so it keeps its pins,
+and the gate loses the term by a tie on its state input. A spare MUX2 then
+drives the input of bit 28's hold delay cell: while the decoded clear state is
+high it passes the counter term, and otherwise bit 28's other data, which is 0
+in the clear state. Every SRAM data pin therefore keeps its delay cells, which
+u_eqs needs for about 1 ns of hold at the slow corner. VERSION uses four more
+spare cells of the equalizer band near the register port. A NAND2 and a NOR2
+decode a read of 0x15 from existing address and access terms, and two MUX2
+set bit 1 and clear bit 0 at the inputs of the existing read-multiplexer
+gates. No spare drives a register or SRAM pin. flow/eco2_patch.tsv lists the
+change pin by pin.
+
+The router moves neighbouring nets and clock wiring of a routed database
+whatever their wire type. The changed nets are therefore routed alone, on
+Metal2 to Metal4, in a session on the 1.1 layout in which every other net is
+held, and their wiring is joined into the patched layout. A net that gains or
+loses a pin is cut and joined only where it has no shape on Metal5 or above,
+and the stage stops if a change would need one.
+
+The base must be the released 1.1 and not a rebuild that has drifted. A
+fingerprint of release 1.1's final layout, with its placed cells and the
+shapes of each GDS layer, is committed, and the 1.2 stage stops when the
+rebuilt 1.1 does not match it.
+
+The RTL and test changes of release 1.2 are patches in eco/1.2/. The build
+applies them to a copy of the 1.1 copy in build/garonne_sic_eco2. The copies
+of 1.1 and 1.1-lp take only the patches of 1.1, so both rebuild as released.
+
+The reference for the sign-off's equivalence is assembled as for release
+1.1. It takes the gates of release 1.1's reference in every instance whose
+module release 1.2 leaves unchanged, and the synthesis of the 1.2 copy for
+eq_region, for reg_port, which reads the changed constant of garonne_pkg, for
+sram_256x32, the wrapper of u_eqs, whose instance holds the last gates of the
+clear's write data after synthesis, and for the top level. The reference and
+the routed 1.2 netlist are each proved equal to the 1.2 RTL.
+
+Release 1.2 has its own sign-off configuration, garonne_sic_eco2, with the
+limits of release 1.0. Its start is the routed 1.1 layout, and its [frozen]
+table holds the following of the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frozen item
+     - held from release 1.1
+   * - ports
+     - every port
+   * - base_layers
+     - the same cells in the same places, spares and fill included
+   * - clock_tree
+     - the tree's cells, their places and sinks
+   * - pins, pin_order
+     - the pin shapes, and each pin's edge and order
+   * - outline
+     - the die and the core
+   * - layers
+     - the wires, vias and fill on Metal5, Via4, TopVia1 and TopMetal1
+
+The setting routing.top_layer keeps the layers above TopMetal1 empty. The
+table is first tried with release 1.1 as both start and final; the command
+refuses a final file equal to its start, so that trial reads the 1.1 layout
+written again by the layout tool. Every target
+of release 1.1 must hold on the 1.2 layout, with the clock report unchanged
+but for the loads of the changed nets, and the recording bus at two cycles.
+
+Release 1.1-lp carries no spare cells, so a chip on its base layers cannot
+take a metal fix. Release 1.2 is made on the base layers of release 1.1
+only.

@@ -142,12 +142,15 @@ decision of the symbol then enters the feedback history as d_1. When
 eq_adapt_en is 0 the filter, decision and feedback history run and no
 coefficient changes.
 
-With the initial coefficients the filter averages the channels, so a signal
-of about 8,192 per component on every channel gives soft symbols at the
-decision amplitude. The coefficient range covers signals down to about 512
-per component on every channel. The LMS step grows with the square of the
-signal level, so eq_mu_shift follows the level: with about 4,000 per
-component, eq_mu_shift = 7 converges in about 1,000 symbols.
+The coefficients after a clear set the filter's starting gain, which depends
+on the release (section Clear and initial state). In release 1.2 the filter
+starts at twice the mean of the eight channels, so a signal of about 4,096
+per component on every channel gives soft symbols at the decision amplitude.
+Releases 1.0, 1.1 and 1.1-lp start at the mean, which needs about 8,192. The
+coefficient range covers signals down to about 512 per component on every
+channel. The LMS step grows with the square of the signal level, so
+eq_mu_shift follows the level: with about 4,000 per component,
+eq_mu_shift = 7 converges in about 1,000 symbols.
 
 Clear and initial state
 -----------------------
@@ -162,7 +165,7 @@ A clear writes every word of u_eqs and sets the state registers:
    * - history and delay line
      - 0
    * - feedforward coefficients
-     - w_h,3 = 2,048 (0.125) on each channel, all others 0
+     - w_h,3 on each channel by release, as below, all others 0
    * - feedback coefficients
      - 0
    * - decision history
@@ -170,8 +173,34 @@ A clear writes every word of u_eqs and sets the state registers:
    * - phase p, symbol count, history and delay pointers
      - 0
 
-With these values the first soft symbols are the mean over the channels of
-each channel's sample three positions back.
+Only the centre coefficient differs between releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - w_h,3 after a clear
+     - starting gain
+     - signal for symbols at the decision amplitude
+     - signal that saturates the first soft symbols
+   * - 1.0, 1.1, 1.1-lp
+     - 2,048 + 0j (0.125)
+     - mean of the eight channels
+     - about 8,192 per component
+     - none
+   * - 1.2
+     - 4,096 + 0j (0.25)
+     - twice the mean of the eight channels
+     - about 4,096 per component
+     - about 16,384 per component on every channel
+
+With these values the feedback sum is 0, and the first soft symbols are
+rnd(w_h,3 (u_0,3 + ... + u_7,3), 14) in each component, saturated to 16
+bits. With 2,048 that is the mean over the channels of each channel's sample
+three positions back, which always fits 16 bits. With 4,096 it is twice that
+mean, and a signal of 16,384 per component on every channel gives 32,768,
+which saturates to 32,767. The error of a saturated symbol still has the
+right sign, and LMS lowers the gain when eq_adapt_en is 1.
 
 Residual output
 ---------------
