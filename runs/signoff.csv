@@ -27,6 +27,20 @@ garonne_sic_eco1,setup_slack_ns,0.622782
 garonne_sic_eco1,synth_cells,46986
 garonne_sic_eco1,timed_endpoints,28270
 garonne_sic_eco1,wire_length_um,3.81575e+06
+garonne_sic_eco2,bench_update_cycles,4180
+garonne_sic_eco2,cell_area_um2,887768
+garonne_sic_eco2,core_area_um2,4.22474e+06
+garonne_sic_eco2,die_area_um2,4.31691e+06
+garonne_sic_eco2,excepted_endpoints,1308
+garonne_sic_eco2,exceptions,28
+garonne_sic_eco2,hold_slack_ns,0.05011
+garonne_sic_eco2,max_delays_ns,139.854
+garonne_sic_eco2,period_ns,8.474
+garonne_sic_eco2,power_mw,50.0934
+garonne_sic_eco2,setup_slack_ns,0.622782
+garonne_sic_eco2,synth_cells,47079
+garonne_sic_eco2,timed_endpoints,28270
+garonne_sic_eco2,wire_length_um,3.81856e+06
 garonne_sic_lp,bench_update_cycles,4180
 garonne_sic_lp,cell_area_um2,869424
 garonne_sic_lp,core_area_um2,4.22474e+06
