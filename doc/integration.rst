@@ -748,8 +748,12 @@ take release 1.2 or any other metal fix.
 Views
 ~~~~~
 
-The views of release 1.2 are made with the rules of ``make views`` from the
-1.2 layout in build/garonne_sic_eco2, and the timing models and the abstract
-are copied into views/1.2. The abstract has the pins and outline of release
-1.1, which the [frozen] table holds. The views of releases 1.0, 1.1 and
+``make views-eco2`` makes the views of release 1.2 with the rules of ``make
+views`` from the 1.2 layout into build/garonne_sic_eco2/views, and copies the
+timing models and the abstract into views/1.2. The abstract has the pins and
+outline of release 1.1, which the [frozen] table holds. The timing models
+agree with flat timing of the layout within 3.0 ps in every port group
+(scan_out hold in shift), and the stand-alone SDCs with the flow's
+constraints within 0.6 ps (run eco2-1). The change touches no port path, so
+a chip that closed timing with release 1.1's models stays closed with these. The views of releases 1.0, 1.1 and
 1.1-lp stay in views/, views/1.1 and views/1.1-lp.

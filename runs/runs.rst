@@ -251,3 +251,13 @@ cell area without fill.
      - 0
      - 0.869
      - lp-2.rst
+   * - eco2-1
+     - 19266fe
+     - release 1.2 in the metal of the routed 1.1 layout: frozen trial with 1.1 (0 changes), then SIGNOFF PASS, 32 passed; 18 nets rerouted, 0 cells changed; every project step passing
+     - +0.623
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 0.888
+     - eco2-1.rst
