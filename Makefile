@@ -161,7 +161,8 @@ SIGNOFF_STEPS := rc-check views signoff-run power-breakdown power-breakdown-case
 # every layout first, in the order in which they build on each other: release 1.0, release 1.1 (the
 # ECO on its routed database, eco/eco.mk), then release 1.1-lp (flow/lp.mk, which takes the pins of
 # 1.1) beside release 1.2 (flow/eco2.mk, in the metal of 1.1). The steps of the releases then run in
-# SIGNOFF_LANES lanes side by side, each lane one step after another, with a summary of its own
+# SIGNOFF_LANES lanes side by side, each lane one step after another, with a summary of its own; the
+# whole sign-off runs of the lanes take SIGNOFF_LOCK one after another
 SIGNOFF_LANES := 3
 SIGNOFF_LAYOUTS := final gds eco-layout eco-gds eco-reference
 SIGNOFF_LAYOUTS_BESIDE := lp-gds eco2-source eco2-synth eco2-layout eco2-gds eco2-reference
@@ -215,8 +216,12 @@ reset-known-routed reset-known-routed-case: $(FINAL_NETLIST)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
+# one whole sign-off at a time: the lanes of make signoff wait here for each other, because three runs
+# side by side took all 47 GB (each holds about 7 GB and its DRC decks as much again)
+SIGNOFF_LOCK = mkdir -p build && flock build/.signoff.lock
+
 signoff-run: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # $(call run_steps,TARGETS,SUMMARY)
 # runs each target, goes on after a failure, prints a summary and fails if any step failed; a failed

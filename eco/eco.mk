@@ -57,7 +57,7 @@ eco-signoff:
 	$(call run_steps,$(ECO_SIGNOFF_STEPS),$(ECO_BUILD)/signoff_summary.txt)
 
 eco-signoff-run: $(ECO_REFERENCE) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 eco-clock-report-final: export CLOCK_REPORT_SPEF_SLOW := $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 eco-clock-report-final: export CLOCK_REPORT_SPEF_FAST := $(ECO_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef

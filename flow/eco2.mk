@@ -197,7 +197,7 @@ views-eco2: eco2-gds
 	$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO2_BUILD) COMMITTED_VIEWS_DIR=$(ECO2_VIEWS_DIR)
 
 eco2-signoff-run: $(ECO2_DESIGN_JSON) $(ECO2_REFERENCE) $(ECO2_FINAL_GDS)
-	signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS)
 
 eco2-power-breakdown:
 	$(MAKE) --no-print-directory power-breakdown POWER_NAME=$(ECO2_NAME)

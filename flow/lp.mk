@@ -52,7 +52,7 @@ lp-signoff:
 	$(call run_steps,$(LP_SIGNOFF_STEPS),$(LP_BUILD)/signoff_summary.txt)
 
 lp-signoff-run: lp-gds
-	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_LOCK) signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS)
 
 lp-power-breakdown:
 	$(MAKE) --no-print-directory power-breakdown POWER_NAME=$(LP_NAME)
