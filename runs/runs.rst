@@ -261,3 +261,23 @@ cell area without fill.
      - 0
      - 0.888
      - eco2-1.rst
+   * - signoff-8
+     - 19266fe
+     - make signoff of four releases from an empty build in three lanes: 1.0, 1.1 and 1.1-lp SIGNOFF PASS; 1.2 failed gatesim and mutants by time-out after its run was stopped 27 min for memory; 77 steps passed, 1 open, 1 failed
+     - +0.623 / +0.623 / +0.483 / +0.623
+     - 0
+     - +0.050 / +0.050 / +0.051 / +0.050
+     - 0
+     - 0
+     - 0.876 / 0.888 / 0.869 / 0.888
+     - signoff-8.rst
+   * - release-6
+     - 19266fe
+     - release run of 1.2 on the signoff-8 build: SIGNOFF PASS, 33 passed
+     - +0.623
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 0.888
+     - signoff-8.rst
