@@ -258,7 +258,7 @@ metal layers.
        eco2-upper-case, in which a table that cuts a net with Metal5 wires
        stops the stage. SIGNOFF PASS of 1.2 with cells added, removed,
        resized and moved at 0 and nets rerouted equal to the stage's list of
-       changed nets (run eco2-1, and release-6 on the build of run signoff-8).
+       changed nets (run eco2-1, run signoff-9 and its release run release-7).
    * - DR-22
      - medium
      - Release 1.2, the documents. With the constants changed only in a

@@ -281,3 +281,23 @@ cell area without fill.
      - 0
      - 0.888
      - signoff-8.rst
+   * - signoff-9
+     - ce0b9a3
+     - make signoff of four releases from an empty build, one sign-off run at a time: 1.0, 1.1, 1.1-lp and 1.2 SIGNOFF PASS; 78 steps passed, 1 open (1.0's listed reset check), 0 failed; layouts equal to signoff-8's
+     - +0.623 / +0.623 / +0.483 / +0.623
+     - 0
+     - +0.050 / +0.050 / +0.051 / +0.050
+     - 0
+     - 0
+     - 0.876 / 0.888 / 0.869 / 0.888
+     - signoff-9.rst
+   * - release-7
+     - ce0b9a3
+     - release run of 1.2 on the signoff-9 build: SIGNOFF PASS, 33 passed
+     - +0.623
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 0.888
+     - signoff-9.rst
