@@ -12,6 +12,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 
 # flow/flow.mk builds the layout from SYNTH_NETLIST and these constraints; it writes the placed and
 # stitched design as PLACED_DEF and PLACED_NETLIST and the routed one as FINAL_DEF and FINAL_GDS
@@ -135,6 +137,8 @@ include eco/eco2.mk
 include flow/lp.mk
 include eco/base.mk
 include flow/eco2.mk
+include flow/spares.mk
+include flow/hs.mk
 
 # equivalence of the placed and stitched netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed

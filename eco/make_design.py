@@ -5,7 +5,11 @@ The copy's own design.json names its files relative to the copy. Sign-off runs
 from the project's root, so every file and data path is prefixed with the
 copy's folder, and each bench run is told where the copy's vectors lie.
 
-Usage: make_design.py SOURCE_DIR VECTORS_DIR
+A speed grade gives its clocks' periods as CLOCK=PERIOD words after the
+folders, each named clock's period and target being set to that period, and
+its functional constraints as sdc=FILE.
+
+Usage: make_design.py SOURCE_DIR VECTORS_DIR [CLOCK=PERIOD ...] [sdc=FILE]
 """
 
 import json
@@ -15,7 +19,20 @@ from pathlib import Path
 
 def main():
     source, vectors = sys.argv[1], sys.argv[2]
+    periods = dict(word.split("=") for word in sys.argv[3:])
+    sdc = periods.pop("sdc", None)
     design = json.loads(Path(source, "design.json").read_text())
+
+    if sdc:
+        design["flow"]["sdc"] = [sdc]
+
+    for clock in design["clocks"]:
+        if clock["port"] in periods:
+            period = float(periods.pop(clock["port"]))
+            clock["period_ns"] = period
+            clock["target_ns"] = period
+    if periods:
+        sys.exit(f"make_design.py: no clock {', '.join(periods)} in {source}/design.json")
 
     design["files"] = [f"{source}/{name}" for name in design["files"]]
     design["inc"] = [f"{source}/{name}" for name in design["inc"]]

@@ -5,6 +5,7 @@ source [file dirname [info script]]/parasitics.tcl
 # sign-off times it, on wires extracted as sign-off extracts them
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
+set sdc [expr {[info exists ::env(REPORT_SDC)] && $::env(REPORT_SDC) ne "" ? $::env(REPORT_SDC) : "constraints/$mode.sdc"}]
 set_thread_count $::env(FLOW_THREADS)
 read_liberty $cell_lib($corner)
 foreach master $sram_masters {
@@ -12,10 +13,10 @@ foreach master $sram_masters {
 }
 read_db $::env(REPORT_DB)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc
 set spef [dict get [extract_corners [file rootname $::env(REPORT_OUT)]] $corner]
 read_spef $spef
-read_sdc constraints/$mode.sdc
+read_sdc $sdc
 read_spef $spef
 file delete {*}[glob -nocomplain [file rootname $::env(REPORT_OUT)]_*.spef]
 

@@ -89,8 +89,9 @@ $(BUILD)/final/timing_summary.txt: $(FINAL_TIMING)
 	cat $^ > $@
 	@cat $@
 
-$(BUILD)/final/timing_%.txt: $(FINAL_DB) flow/report.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc
+$(BUILD)/final/timing_%.txt: $(FINAL_DB) flow/report.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 	REPORT_DB=$(FINAL_DB) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  REPORT_SDC=$(MODE_SDC_$(word 1,$(subst _, ,$*))) \
 	  REPORT_OUT=$@.next FLOW_THREADS=4 $(LAYOUT) flow/report.tcl > $(BUILD)/final/timing_$*.log 2>&1 || \
 	  { tail -20 $(BUILD)/final/timing_$*.log; exit 1; }
 	@mv $@.next $@
@@ -161,7 +162,11 @@ $(VIEW_SPEFS) &: $(VIEW_FINAL).def flow/extract.tcl flow/parasitics.tcl flow/rc.
 	  { tail -20 $(VIEWS_DIR)/logs/extract.log; exit 1; }
 
 # the views' constraints leave out the driving cells, which the timing model would count into every arc
-$(VIEWS_DIR)/model_%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/model_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/model_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
@@ -257,8 +262,8 @@ model-check-views-case: $(VIEWS_DIR)/$(TOP)_func_slow.lib $(VIEW_CHECK_DIR)/flat
 # $(call handoff_rule,MODE)
 define handoff_rule
 $(VIEWS_DIR)/$(TOP)_$(1).sdc: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/arrivals_$(1)_$(corner).txt) \
-  constraints/$(1).sdc scripts/handoff_sdc.tcl
-	HANDOFF_ROLE=write HANDOFF_SOURCE=constraints/$(1).sdc HANDOFF_LAYOUT=$(VIEW_FINAL).def HANDOFF_OUT=$$@ \
+  $(MODE_SDC_$(1)) scripts/handoff_sdc.tcl
+	HANDOFF_ROLE=write HANDOFF_SOURCE=$(MODE_SDC_$(1)) HANDOFF_LAYOUT=$(VIEW_FINAL).def HANDOFF_OUT=$$@ \
 	  HANDOFF_ARRIVALS="$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/arrivals_$(1)_$(corner).txt)" \
 	  tclsh scripts/handoff_sdc.tcl
 endef
@@ -269,19 +274,19 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call handoff_rule,$(mode))))
 # on the same SPEF; the slack of every port path must agree within the script's tolerance
 # $(call handoff_check_rule,MODE,CORNER)
 define handoff_check_rule
-$(HANDOFF_DIR)/arrivals_$(1)_$(2).txt: $(VIEW_FINAL).def $(VIEWS_DIR)/$(TOP)_$(2).spef constraints/$(1).sdc \
+$(HANDOFF_DIR)/arrivals_$(1)_$(2).txt: $(VIEW_FINAL).def $(VIEWS_DIR)/$(TOP)_$(2).spef $(MODE_SDC_$(1)) \
   scripts/handoff_sdc.tcl flow/settings.tcl
 	@mkdir -p $$(@D)
 	HANDOFF_ROLE=measure HANDOFF_CORNER=$(2) HANDOFF_DEF=$(VIEW_FINAL).def HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
-	  HANDOFF_SOURCE=constraints/$(1).sdc HANDOFF_OUT=$$@ \
+	  HANDOFF_SOURCE=$(MODE_SDC_$(1)) HANDOFF_OUT=$$@ \
 	  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $$@.log 2>&1 || \
 	  { tail -20 $$@.log; exit 1; }
 
-$(HANDOFF_DIR)/helper_$(1)_$(2).txt: $(VIEW_FINAL).def $(VIEWS_DIR)/$(TOP)_$(2).spef constraints/$(1).sdc \
+$(HANDOFF_DIR)/helper_$(1)_$(2).txt: $(VIEW_FINAL).def $(VIEWS_DIR)/$(TOP)_$(2).spef $(MODE_SDC_$(1)) \
   scripts/handoff_sdc.tcl flow/settings.tcl
 	@mkdir -p $$(@D)
 	HANDOFF_ROLE=slacks HANDOFF_KIND=helper HANDOFF_CORNER=$(2) HANDOFF_DEF=$(VIEW_FINAL).def \
-	  HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$$@ \
+	  HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef HANDOFF_SDC=$(MODE_SDC_$(1)) HANDOFF_OUT=$$@ \
 	  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $$@.log 2>&1 || \
 	  { tail -20 $$@.log; exit 1; }
 

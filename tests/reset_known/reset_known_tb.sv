@@ -2,8 +2,8 @@
 
 module reset_known_tb;
 
-  // functional clocks, started at unrelated phases
-  localparam real PERIOD_DSP = 8.474;
+  // functional clocks, started at unrelated phases; a speed grade sets its own clk_dsp period
+  parameter real PERIOD_DSP = 8.474;
   localparam real PERIOD_FE  = 81.38;
   localparam real PERIOD_REG = 40.0;
   localparam real PERIOD_REC = 10.0;
@@ -336,7 +336,7 @@ module reset_known_tb;
     join
     #(RUN_NS / 4);
 
-    $display("reset known: %0d samples, %0d register reads, %0d errors", checks, reads, errors);
+    $display("reset known: %0d samples, %0d register reads, %0d errors, clk_dsp at %0.3f ns", checks, reads, errors, PERIOD_DSP);
     if (errors != 0 || reads < 20) begin
       $fatal(1, "outputs unknown after reset");
     end
