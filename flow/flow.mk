@@ -49,7 +49,8 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
 place: $(PLACED_DEF)
 
 $(BUILD)/place/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call content_stamp,$(BUILD)/floorplan/inputs.sha $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT_VERSION))
+	$(call content_stamp,$(BUILD)/floorplan/inputs.sha $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+	  flow/spares.tcl,$(LAYOUT_VERSION))
 
 $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(BUILD)/place/inputs.sha
 	$(call layout_stage,place)

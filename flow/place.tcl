@@ -10,6 +10,10 @@ proc um {dbu} {
 # a first placement gives the registers their places for stitching
 step "first placement"
 global_placement -density $place_density
+if {[info exists spare_group]} {
+  step spares
+  source $flow_dir/spares.tcl
+}
 step stitch
 source $flow_dir/scan_stitch.tcl
 
@@ -46,10 +50,16 @@ foreach bterm [$block getBTerms] {
 
 # timing-driven placement of the stitched netlist
 step "timing-driven placement"
+if {[info exists spares]} {
+  hold_spares FIRM
+}
 global_placement -timing_driven -density $place_density
 step repair
 estimate_parasitics -placement
 repair_design
+if {[info exists spares]} {
+  hold_spares PLACED
+}
 
 # buffers that repair put inside a fence join it
 foreach region [$block getRegions] {
