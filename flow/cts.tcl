@@ -1007,6 +1007,84 @@ foreach item $memory_pins {
   puts [format "memory clock %s: on %s, %.2f of the range from its middle%s" $name [$best getName] \
     $best_spread [expr {$outer ? ", in the outer quarter" : ""}]]
 }
+
+# clock lead of a memory whose read path is short at the settings' period: its clock pin moves up its
+# region's tree to a net that arrives early by the shortfall plus memory_lead_margin, so that the read
+# check's clock term, register arrival less memory arrival, covers it. The pin leaves the leaf for a
+# net of the tree above it rather than delaying the read registers, whose fan-out would lose the time
+proc read_slack {iterm} {
+  set paths [find_timing_paths -from [sta_pin $iterm] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc tree_nets {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [net_loads $net] {
+      if {[is_buffer [$iterm getInst]]} {
+        lappend nets [output_net [$iterm getInst]]
+      }
+    }
+  }
+  return $found
+}
+
+set memory_leads {}
+if {[info exists memory_lead_margin]} {
+  foreach item $memory_pins {
+    lassign $item iterm gate
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set slack [read_slack $iterm]
+    if {$slack eq "" || $slack >= $memory_lead_margin} {
+      continue
+    }
+    set pin_arrival [arrival_at $iterm slow]
+    set target [expr {$pin_arrival - ($memory_lead_margin - $slack)}]
+    lassign [pin_location $iterm] pin_x pin_y
+    set best ""
+    set earliest ""
+    foreach net [lrange [tree_nets [[$gate findITerm GCLK] getNet]] 1 end] {
+      set driver [net_driver $net]
+      set loads [net_loads $net]
+      if {$driver eq "" || [lsearch -exact $spine_cells [$driver getInst]] >= 0 || [llength $loads] >= 8} {
+        continue
+      }
+      lassign [pin_location $driver] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $memory_lead_reach} {
+        continue
+      }
+      set arrival [arrival_at [lindex $loads 0] slow]
+      if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
+        set best $net
+        set best_arrival $arrival
+      }
+      if {$earliest eq "" || $arrival < $earliest_arrival} {
+        set earliest $net
+        set earliest_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      if {$earliest eq ""} {
+        error "cts: no net of the [$gate getName] tree within $memory_lead_reach um of $name for its lead"
+      }
+      puts "memory lead $name: no net early enough, the earliest within reach taken"
+      set best $earliest
+    }
+    $iterm disconnect
+    $iterm connect $best
+    set lead [expr {$pin_arrival - [arrival_at $iterm slow]}]
+    set after [read_slack $iterm]
+    lappend memory_leads [list $name $slack $lead $after]
+    puts [format "memory lead %s: read slack %.3f ns, moved to %s, %.3f ns earlier, read slack now %.3f ns" \
+      $name $slack [$best getName] $lead $after]
+  }
+}
 timing_update
 
 join_regions
