@@ -58,13 +58,16 @@ RESET_KNOWN_DIR ?= $(BUILD)/reset_known
 RESET_KNOWN_BENCH := tests/reset_known/reset_known_tb.sv
 RESET_KNOWN_CASE := tests/cases/reset_known_unreset_register
 RESET_KNOWN_PASSED = ^reset known: 1 passed, 0 failed$$
+# clk_dsp period in ns, where a speed grade runs the check at its own
+RESET_KNOWN_PERIOD ?=
+RESET_KNOWN_TOP = --top reset_known_tb $(if $(RESET_KNOWN_PERIOD),-G PERIOD_DSP=$(RESET_KNOWN_PERIOD))
 
 reset-known: $(RESET_KNOWN_NETLIST)
 	@mkdir -p $(RESET_KNOWN_DIR)
-	@$(SIMULATE_CELLS) $(RESET_KNOWN_RTL) $(RESET_KNOWN_BENCH) --top reset_known_tb \
+	@$(SIMULATE_CELLS) $(RESET_KNOWN_RTL) $(RESET_KNOWN_BENCH) $(RESET_KNOWN_TOP) \
 	  > $(RESET_KNOWN_DIR)/rtl.log 2>&1; \
 	$(call simulation_passed,$(RESET_KNOWN_DIR)/rtl.log,$(RESET_KNOWN_PASSED))
-	@$(SIMULATE_NETLIST) $(RESET_KNOWN_NETLIST) $(RESET_KNOWN_BENCH) --top reset_known_tb \
+	@$(SIMULATE_NETLIST) $(RESET_KNOWN_NETLIST) $(RESET_KNOWN_BENCH) $(RESET_KNOWN_TOP) \
 	  > $(RESET_KNOWN_DIR)/netlist.log 2>&1; \
 	$(call simulation_passed,$(RESET_KNOWN_DIR)/netlist.log,$(RESET_KNOWN_PASSED))
 
@@ -73,6 +76,6 @@ reset-known-case: $(RESET_KNOWN_NETLIST)
 	@mkdir -p $(RESET_KNOWN_DIR)/case
 	sed -f $(RESET_KNOWN_CASE)/netlist.sed $(RESET_KNOWN_NETLIST) > $(RESET_KNOWN_DIR)/case/netlist.v
 	@! cmp -s $(RESET_KNOWN_NETLIST) $(RESET_KNOWN_DIR)/case/netlist.v || { echo "FAILED: the case changed nothing"; exit 1; }
-	@$(SIMULATE_NETLIST) $(RESET_KNOWN_DIR)/case/netlist.v $(RESET_KNOWN_BENCH) --top reset_known_tb \
+	@$(SIMULATE_NETLIST) $(RESET_KNOWN_DIR)/case/netlist.v $(RESET_KNOWN_BENCH) $(RESET_KNOWN_TOP) \
 	  > $(RESET_KNOWN_DIR)/case/netlist.log 2>&1; \
 	$(call simulation_failed_as_expected,$(RESET_KNOWN_DIR)/case/netlist.log,$(RESET_KNOWN_CASE)/expected.txt)
