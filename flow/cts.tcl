@@ -1035,6 +1035,65 @@ proc tree_nets {net} {
   return $found
 }
 
+# the tap nets whose trees clock a memory's read registers
+proc read_taps {iterm} {
+  set taps {}
+  foreach pin [[$iterm getInst] getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [net_loads [$pin getNet]] {
+      if {![is_register [$load getInst]]} {
+        continue
+      }
+      set net [[[$load getInst] findITerm CLK] getNet]
+      while {$net ne "NULL" && [net_driver $net] ne ""} {
+        set inst [[net_driver $net] getInst]
+        if {[lsearch -exact $::tap_nets $net] >= 0 || ![is_buffer $inst]} {
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+      if {[lsearch -exact $::tap_nets $net] >= 0} {
+        lappend taps $net
+      }
+    }
+  }
+  return [lsort -unique $taps]
+}
+
+# the latest net of a list that arrives by target within reach of the pin, with room under the
+# fanout limit; else the earliest of them, marked late
+proc lead_net {iterm nets target} {
+  lassign [pin_location $iterm] pin_x pin_y
+  set best ""
+  set earliest ""
+  foreach net $nets {
+    set driver [net_driver $net]
+    set loads [net_loads $net]
+    if {$driver eq "" || [lsearch -exact $::spine_nets $net] >= 0 || [llength $loads] >= 8} {
+      continue
+    }
+    lassign [pin_location $driver] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $::memory_lead_reach} {
+      continue
+    }
+    set arrival [arrival_at [lindex $loads 0] slow]
+    if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
+      set best $net
+      set best_arrival $arrival
+    }
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $net
+      set earliest_arrival $arrival
+    }
+  }
+  if {$best ne ""} {
+    return [list $best 1]
+  }
+  return [list $earliest 0]
+}
+
 set memory_leads {}
 if {[info exists memory_lead_margin]} {
   foreach item $memory_pins {
@@ -1046,35 +1105,22 @@ if {[info exists memory_lead_margin]} {
     }
     set pin_arrival [arrival_at $iterm slow]
     set target [expr {$pin_arrival - ($memory_lead_margin - $slack)}]
-    lassign [pin_location $iterm] pin_x pin_y
-    set best ""
-    set earliest ""
-    foreach net [lrange [tree_nets [[$gate findITerm GCLK] getNet]] 1 end] {
-      set driver [net_driver $net]
-      set loads [net_loads $net]
-      if {$driver eq "" || [lsearch -exact $spine_cells [$driver getInst]] >= 0 || [llength $loads] >= 8} {
-        continue
-      }
-      lassign [pin_location $driver] x y
-      if {abs($x - $pin_x) + abs($y - $pin_y) > $memory_lead_reach} {
-        continue
-      }
-      set arrival [arrival_at [lindex $loads 0] slow]
-      if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
-        set best $net
-        set best_arrival $arrival
-      }
-      if {$earliest eq "" || $arrival < $earliest_arrival} {
-        set earliest $net
-        set earliest_arrival $arrival
-      }
+
+    # the trees of the read registers' own spine taps first, so that the memory's branch splits from
+    # theirs at the tap, then the whole region
+    set own {}
+    foreach tap [read_taps $iterm] {
+      lappend own {*}[tree_nets $tap]
+    }
+    lassign [lead_net $iterm $own $target] best early
+    if {!$early} {
+      lassign [lead_net $iterm [lrange [tree_nets [[$gate findITerm GCLK] getNet]] 1 end] $target] best early
     }
     if {$best eq ""} {
-      if {$earliest eq ""} {
-        error "cts: no net of the [$gate getName] tree within $memory_lead_reach um of $name for its lead"
-      }
+      error "cts: no net of the [$gate getName] tree within $memory_lead_reach um of $name for its lead"
+    }
+    if {!$early} {
       puts "memory lead $name: no net early enough, the earliest within reach taken"
-      set best $earliest
     }
     $iterm disconnect
     $iterm connect $best
@@ -1178,6 +1224,10 @@ puts $summary "balance_cells [llength $balance_cells]"
 puts $summary "memory_clocks_outside_range $memory_outside"
 puts $summary "inferred_gates [llength $inferred_gates]"
 puts $summary "inferred_gates_moved $inferred_moved"
+foreach lead $memory_leads {
+  lassign $lead name slack earlier after
+  puts $summary [format "memory_lead_%s_ns %.3f" [string map {.u_macro ""} [lindex [split $name /] 0]] $earlier]
+}
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/cts_hold.rpt
