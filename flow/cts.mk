@@ -12,9 +12,13 @@ ENABLE_CASE_DIR := $(BUILD)/enable-case
 INFERRED_CASE := tests/cases/inferred_gate_faults
 INFERRED_CASE_DEF := $(CTS_DEF)
 INFERRED_CASE_DIR := $(BUILD)/inferred-case
+LEAD_CASE := tests/cases/memory_lead_faults
+LEAD_CASE_DIR := $(BUILD)/lead-case
+# the constraints that the report times each mode with
+CLOCK_REPORT_SDC := CLOCK_REPORT_SDC_FUNC=$(FUNC_SDC) CLOCK_REPORT_SDC_SHIFT=$(SHIFT_SDC)
 
 .PHONY: cts clock-report clock-report-final clock-report-case clock-report-enable-case \
-  clock-report-inferred-case
+  clock-report-inferred-case clock-report-lead-case
 
 cts: $(CTS_DEF)
 
@@ -36,7 +40,7 @@ $(CTS_DB) $(CTS_DEF) $(CTS_NETLIST) &: $(BUILD)/cts/inputs.sha
 define clock_report
 @mkdir -p $(dir $(3))
 CLOCK_REPORT_DEF=$(1) CLOCK_REPORT_PARASITICS=$(2) CLOCK_REPORT_OUT=$(3) CLOCK_REPORT_TOOL=$(OPENROAD) \
-  $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
+  $(CLOCK_REPORT_SDC) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
 endef
 
 clock-report: $(CTS_DEF)
@@ -58,7 +62,7 @@ clock-report-case: $(CTS_DEF)
 	  $(OPENROAD) -no_init -no_splash -exit $(CLOCK_CASE)/move_gate.tcl > $(CLOCK_CASE_DIR)/move_gate.log 2>&1
 	@rm -f $(CLOCK_CASE_DIR)/clock_report.txt
 	@if CLOCK_REPORT_DEF=$(CLOCK_CASE_DIR)/moved_gate.def CLOCK_REPORT_OUT=$(CLOCK_CASE_DIR)/clock_report.txt \
-	    CLOCK_REPORT_TOOL=$(OPENROAD) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
+	    CLOCK_REPORT_TOOL=$(OPENROAD) $(CLOCK_REPORT_SDC) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
 	    > $(CLOCK_CASE_DIR)/report.log 2>&1; then \
 	  echo "clock-report-case: the report passed a moved gate"; exit 1; \
 	fi
@@ -74,7 +78,7 @@ clock-report-enable-case: $(CTS_DEF)
 	  $(OPENROAD) -no_init -no_splash -exit $(ENABLE_CASE)/break_enable.tcl > $(ENABLE_CASE_DIR)/break_enable.log 2>&1
 	@rm -f $(ENABLE_CASE_DIR)/clock_report.txt
 	@if CLOCK_REPORT_DEF=$(ENABLE_CASE_DIR)/broken_enable.def CLOCK_REPORT_OUT=$(ENABLE_CASE_DIR)/clock_report.txt \
-	    CLOCK_REPORT_TOOL=$(OPENROAD) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
+	    CLOCK_REPORT_TOOL=$(OPENROAD) $(CLOCK_REPORT_SDC) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
 	    > $(ENABLE_CASE_DIR)/report.log 2>&1; then \
 	  echo "clock-report-enable-case: the report passed a broken gate enable"; exit 1; \
 	fi
@@ -94,7 +98,7 @@ clock-report-inferred-case: $(INFERRED_CASE_DEF)
 	  $(OPENROAD) -no_init -no_splash -exit $(INFERRED_CASE)/break_gates.tcl > $(INFERRED_CASE_DIR)/break_gates.log 2>&1
 	@rm -f $(INFERRED_CASE_DIR)/clock_report.txt
 	@if CLOCK_REPORT_DEF=$(INFERRED_CASE_DIR)/broken_gates.def CLOCK_REPORT_OUT=$(INFERRED_CASE_DIR)/clock_report.txt \
-	    CLOCK_REPORT_TOOL=$(OPENROAD) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
+	    CLOCK_REPORT_TOOL=$(OPENROAD) $(CLOCK_REPORT_SDC) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
 	    > $(INFERRED_CASE_DIR)/report.log 2>&1; then \
 	  echo "clock-report-inferred-case: the report passed the broken inferred gates"; exit 1; \
 	fi
@@ -103,3 +107,24 @@ clock-report-inferred-case: $(INFERRED_CASE_DEF)
 	    { echo "clock-report-inferred-case: the report failed without naming '$$expected'"; exit 1; }; \
 	done < $(INFERRED_CASE)/expected.txt
 	@echo "clock-report-inferred-case: the broken inferred gates fail the report"
+
+# the report must fail on the release 1.2-hs tree with u_ref's read port moved up its region's tree, a
+# lead that the plan does not give it, and u_res3's read port moved back to a leaf net that leaves its
+# read path short, and name each line of the case's expected.txt; it runs with FLOW_VARIANT=hs, whose
+# settings allow memory leads
+clock-report-lead-case: $(CTS_DEF)
+	@mkdir -p $(LEAD_CASE_DIR)
+	@CASE_DEF=$(CTS_DEF) CASE_SDC=$(FUNC_SDC) CASE_OUT=$(LEAD_CASE_DIR)/moved_leads.def \
+	  $(OPENROAD) -no_init -no_splash -exit $(LEAD_CASE)/move_leads.tcl > $(LEAD_CASE_DIR)/move_leads.log 2>&1 || \
+	  { tail -5 $(LEAD_CASE_DIR)/move_leads.log; exit 1; }
+	@rm -f $(LEAD_CASE_DIR)/clock_report.txt
+	@if CLOCK_REPORT_DEF=$(LEAD_CASE_DIR)/moved_leads.def CLOCK_REPORT_OUT=$(LEAD_CASE_DIR)/clock_report.txt \
+	    CLOCK_REPORT_TOOL=$(OPENROAD) $(CLOCK_REPORT_SDC) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl \
+	    > $(LEAD_CASE_DIR)/report.log 2>&1; then \
+	  echo "clock-report-lead-case: the report passed the moved memory clock pins"; exit 1; \
+	fi
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(LEAD_CASE_DIR)/clock_report.txt || \
+	    { echo "clock-report-lead-case: the report failed without naming '$$expected'"; exit 1; }; \
+	done < $(LEAD_CASE)/expected.txt
+	@echo "clock-report-lead-case: the moved memory clock pins fail the report"

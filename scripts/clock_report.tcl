@@ -19,6 +19,12 @@ set planned_insertion 2.75
 # leaves the range, while the few tens of picoseconds that leaf balancing leaves do not fail
 set inferred_range_tolerance 0.05
 
+# memory clock leads, where the settings allow them (memory_lead_margin)
+set leads_allowed [info exists memory_lead_margin]
+set memory_read_modes {func shift}
+set memories_without_lead {u_ref u_eq_region.u_eqs}
+set planned_skew 0.5
+
 proc fail {message} {
   puts stderr "clock report: $message"
   exit 1
@@ -117,6 +123,111 @@ proc region_of {gate} {
   return [expr {$gate eq "" ? "ungated" : "other:$gate"}]
 }
 
+# clock drivers from a sink up to its port, nearest first, as {pin inverter}
+proc clock_drivers {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      break
+    }
+    set port [input_port $net]
+    if {$port ne ""} {
+      lappend chain [list port:$port 0]
+      return $chain
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain [list [$inst getName]/[[$driver getMTerm] getName] [is_inverter $inst]]
+    if {[is_clock_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  fail "no clock path from [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to a port"
+}
+
+# common-path credit of two sinks: late less early arrival at the last driver that both share
+proc common_credit {launch capture} {
+  set launch_chain [clock_drivers $launch]
+  set launch_pins [lmap item $launch_chain { lindex $item 0 }]
+  foreach item [clock_drivers $capture] {
+    set name [lindex $item 0]
+    set index [lsearch -exact $launch_pins $name]
+    if {$index < 0} {
+      continue
+    }
+    # the port's rising edge, behind the inverters up to and including the shared pin
+    set inverted 0
+    foreach above [lrange $launch_chain $index end] {
+      set inverted [expr {$inverted ^ [lindex $above 1]}]
+    }
+    if {[string match port:* $name]} {
+      set pin [sta::find_pin [string range $name 5 end]]
+    } else {
+      set pin [get_pins $name]
+    }
+    return [expr {[arrival $pin $inverted max] - [arrival $pin $inverted min]}]
+  }
+  fail "clock paths of [[$launch getInst] getName] and [[$capture getInst] getName] share no driver"
+}
+
+# the worst read path from each memory's A_CLK, as records {read macro ok slack launch capture credit
+# skew register leaf} or {read macro none reason}; launch is the late arrival at A_CLK, capture the early
+# one at the capturing register, skew the timer's clk_skew of the path, and leaf the clock term that
+# A_CLK would get on the capturing register's own leaf net
+proc memory_read_measure {out mode} {
+  if {!$::leads_allowed || $mode ni $::memory_read_modes} {
+    return
+  }
+  set block [ord::get_db_block]
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]
+  foreach macro [lsort $macros] {
+    set inst [$block findInst $macro]
+    set iterm [$inst findITerm A_CLK]
+    if {$iterm eq "NULL"} {
+      puts $out [list read $macro none "no A_CLK pin"]
+      continue
+    }
+
+    # path ends live only until the next timing query, so their figures are copied out first
+    set worst {}
+    foreach path_end [find_timing_paths -from [get_pins $macro/A_CLK] -path_delay max -group_path_count 1 \
+        -endpoint_path_count 1] {
+      if {[$path_end is_unconstrained]} {
+        continue
+      }
+      set slack [get_property $path_end slack]
+      if {[llength $worst] == 0 || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_property $path_end endpoint] [sta::time_sta_ui [$path_end target_clk_delay]] \
+          [sta::time_sta_ui [$path_end clk_skew]]]
+      }
+    }
+    if {[llength $worst] == 0} {
+      puts $out [list read $macro none "no constrained read path"]
+      continue
+    }
+    lassign $worst slack end capture skew
+    set register [sta::sta_to_db_inst [$end instance]]
+    if {$register eq "NULL" || ![is_register $register]} {
+      puts $out [list read $macro none "read path ends at [get_full_name $end], no register"]
+      continue
+    }
+    set launch [arrival [get_pins $macro/A_CLK] 0 max]
+    set clock_pin [$register findITerm CLK]
+    set credit [common_credit $iterm $clock_pin]
+    set leaf [expr {$capture - [arrival [get_pins [$register getName]/CLK] 0 max] \
+      + [common_credit $clock_pin $clock_pin]}]
+    puts $out [list read $macro ok $slack $launch $capture $credit $skew [$register getName] $leaf]
+  }
+}
+
 # one mode at one corner: read the layout, time it and write the arrivals
 set clock_nets {}
 set clock_gates_reached {}
@@ -135,7 +246,7 @@ proc measure {mode corner def figures} {
   }
   read_def $def
   set ::clock_tree_built 1
-  read_sdc $root/constraints/$mode.sdc
+  read_sdc [file join $root [setting CLOCK_REPORT_SDC_[string toupper $mode] constraints/$mode.sdc]]
 
   set parasitics [setting CLOCK_REPORT_PARASITICS placement]
   switch $parasitics {
@@ -239,6 +350,7 @@ proc measure {mode corner def figures} {
   }
   gate_enable_measure $out $mode
   inferred_enable_measure $out $mode $inferred_gates
+  memory_read_measure $out $mode
   close $out
 
   # extracted wires exist only on a routed layout
@@ -305,6 +417,13 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+proc signed {value} {
+  if {$value eq ""} {
+    return -
+  }
+  return [format %+.3f $value]
+}
+
 set failures {}
 proc check {ok message} {
   if {!$ok} {
@@ -358,6 +477,9 @@ foreach mode $modes {
         }
         inferred_enable {
           lappend inferred_enables($key) [lrange $record 1 end]
+        }
+        read {
+          lappend read_records($key) [lrange $record 1 end]
         }
         sink {
           lassign [lrange $record 1 end] clock group kind name at_late at_early inferred
@@ -442,6 +564,13 @@ foreach mode $modes {
     check [expr {$dsp_skew <= $dsp_skew_limit}] [format "%s: clk_dsp skew %.3f ns over %.1f" $key $dsp_skew $dsp_skew_limit]
     check [expr {$gate_spread <= $gate_spread_limit}] \
       [format "%s: gate clock pins %.3f ns apart, over %.3f" $key $gate_spread $gate_spread_limit]
+    if {$leads_allowed} {
+      check [expr {$dsp_insertion <= $planned_insertion}] \
+        [format "%s: clk_dsp insertion %.3f ns over the planned %.2f with memory leads" $key $dsp_insertion \
+          $planned_insertion]
+      check [expr {$dsp_skew <= $planned_skew}] \
+        [format "%s: clk_dsp skew %.3f ns over the planned %.2f with memory leads" $key $dsp_skew $planned_skew]
+    }
     set detail($key,dsp) [list $dsp_insertion $dsp_skew]
 
     # inferred gates: their registers within the range of their region's other registers
@@ -490,6 +619,7 @@ foreach mode $modes {
       [format %.3f $rec_skew] [format %+.3f $forward]
 
     # details kept for the tables below
+    set sinks_of($key) $sinks
     set detail($key,trunk) $trunk
     set detail($key,spines) $spines
     set detail($key,gates) $gates
@@ -508,6 +638,11 @@ foreach mode $modes {
         lassign $sink clock region kind name at_late at_early
         if {$kind eq "macro"} {
           set detail($key,macro,$name) [list $group $at_late [expr {$at_late - [mean $values]}]]
+          # a read port ahead of its region is a lead, which the memory read checks below judge
+          if {$leads_allowed && [string match */A_CLK $name] && $at_late < [minimum $values]} {
+            set detail($key,lead,[file dirname $name]) [expr {[minimum $values] - $at_late}]
+            continue
+          }
           check [expr {$at_late >= [minimum $values]}] \
             [format "%s: %s clocked %.3f ns before the earliest register of %s" $key $name \
               [expr {[minimum $values] - $at_late}] $group]
@@ -602,16 +737,147 @@ foreach name [lsort [lmap item [array names detail "$first_key,macro,*"] { linde
   line "%-22s %-15s %s" $name $group [join $row ""]
 }
 
+# memory read ports: the lead of each A_CLK over its read registers and the read slack against the plan
+if {$leads_allowed} {
+  set read_keys [lmap key $keys { expr {[lindex $key 0] in $memory_read_modes ? $key : [continue]} }]
+  set slow_key "func slow"
+  foreach key $read_keys {
+    if {![info exists read_records($key)] || [llength $read_records($key)] == 0} {
+      fail "$key: no read path figures of the memories"
+    }
+  }
+  set memories [lsort [lmap record $read_records($slow_key) { lindex $record 0 }]]
+  foreach key $read_keys {
+    if {[lsort [lmap record $read_records($key) { lindex $record 0 }]] ne $memories} {
+      fail "$key: read path figures of other memories than at $slow_key"
+    }
+  }
+
+  # the slack without a lead is taken as that of A_CLK on the capturing register's own leaf net
+  foreach key $read_keys {
+    foreach record $read_records($key) {
+      if {[lindex $record 1] eq "ok"} {
+        lassign $record memory status slack launch capture credit skew register leaf
+        set on_leaf($key,$memory) [expr {$slack - ($capture - $launch + $credit) + $leaf}]
+      }
+    }
+  }
+  foreach memory $memories {
+    set base [regsub {\.u_macro$} $memory ""]
+    set plan($memory) "may lead"
+    if {$base in $memories_without_lead} {
+      set plan($memory) "no lead"
+      if {[info exists on_leaf($slow_key,$memory)] && $on_leaf($slow_key,$memory) < $memory_lead_margin} {
+        set plan($memory) "may lead (short)"
+      }
+    }
+  }
+
+  line ""
+  line "memory read ports, modes %s: the settings allow a clock lead at every memory but" \
+    [join $memory_read_modes " and "]
+  line "%s, whose A_CLK stays inside its region's register range unless its read" \
+    [join $memories_without_lead " and "]
+  line "slack with A_CLK on the capturing register's leaf net would be under %.2f ns at the slow corner." \
+    $memory_lead_margin
+  line "Late arrival at A_CLK and at the read registers (min / max), lead of A_CLK over its region's"
+  line "earliest register, L (early clock at the capturing register less late clock at A_CLK, after"
+  line "common-path credit), the worst read slack, which must not be negative, and that slack on the leaf"
+  line "%-18s %-15s %-11s %-7s %-13s %-7s %-7s %-7s %-7s %-16s %s" memory region mode/corner A_CLK \
+    "read registers" lead L slack "on leaf" plan register
+  foreach mode $memory_read_modes {
+    set uncertainties($mode) {}
+  }
+  foreach memory $memories {
+    set base [regsub {\.u_macro$} $memory ""]
+    set shown 0
+    foreach key $read_keys {
+      set record [lsearch -inline -exact -index 0 $read_records($key) $memory]
+      set name $memory/A_CLK
+      if {![info exists detail($key,macro,$name)]} {
+        fail "$key: $name is no clock pin of a clk_dsp region"
+      }
+      lassign $detail($key,macro,$name) group at offset
+      set own {}
+      foreach sink $sinks_of($key) {
+        lassign $sink clock region kind sink_name at_late
+        if {$kind eq "register" && [string first "$base.rdata\[" [string map {\\ ""} $sink_name]] == 0} {
+          lappend own $at_late
+        }
+      }
+      set own_range [expr {[llength $own] == 0 ? "-" : [format "%.3f %.3f" [minimum $own] [maximum $own]]}]
+      check [expr {[llength $own] > 0}] "$key: $memory has no read registers named $base.rdata\[...\]"
+      set lead [expr {[info exists detail($key,lead,$memory)] ? $detail($key,lead,$memory) : ""}]
+      set label [expr {$shown ? [list "" ""] : [list $base $group]}]
+      set shown 1
+      if {[lindex $record 1] ne "ok"} {
+        line "%-18s %-15s %-11s %-7.3f %-13s %-7s %-7s %-7s %-7s %-16s %s" {*}$label $key $at $own_range \
+          [signed $lead] - "not timed" - $plan($memory) -
+        check 0 "$key: $memory read path not timed: [lindex $record 2]"
+        continue
+      }
+      lassign [lrange $record 2 end] slack launch capture credit skew register
+      set clock_term [expr {$capture - $launch + $credit}]
+      lappend uncertainties([lindex $key 0]) [expr {$clock_term + $skew}]
+      line "%-18s %-15s %-11s %-7.3f %-13s %-7s %-7s %-7s %-7s %-16s %s" {*}$label $key $at $own_range \
+        [signed $lead] [format %+.3f $clock_term] [format %+.3f $slack] [format %+.3f $on_leaf($key,$memory)] \
+        $plan($memory) [string map {\\ ""} $register]
+      check [expr {$slack >= 0.0}] [format "%s: %s read slack %.3f ns" $key $base $slack]
+    }
+  }
+
+  # a lead where the plan gives none, at any mode and corner
+  foreach key $keys {
+    foreach memory $memories {
+      if {[info exists detail($key,lead,$memory)] && $plan($memory) eq "no lead"} {
+        set reason "no read slack at $slow_key"
+        if {[info exists on_leaf($slow_key,$memory)]} {
+          set reason [format "%.3f ns of read slack on its leaf at %s" $on_leaf($slow_key,$memory) $slow_key]
+        }
+        check 0 [format "%s: %s/A_CLK leads its region's earliest register by %.3f ns, where the plan gives no lead (%s)" \
+          $key $memory $detail($key,lead,$memory) $reason]
+      }
+    }
+  }
+
+  # L is taken from the clock arrivals; the timer's clk_skew of the same path, launch less capture
+  # after credit, plus L is then the mode's setup uncertainty, the same on every path
+  set sums {}
+  foreach mode $memory_read_modes {
+    if {[llength $uncertainties($mode)] == 0} {
+      continue
+    }
+    set low [minimum $uncertainties($mode)]
+    set high [maximum $uncertainties($mode)]
+    lappend sums [expr {$high - $low > 0.0005 ? [format "%s %.3f to %.3f" $mode $low $high] : [format "%s %.3f" $mode $low]}]
+    check [expr {$high - $low <= 0.002}] \
+      [format "%s: L and the timer's clk_skew add up to %.3f to %.3f ns, not to one setup uncertainty" $mode $low $high]
+  }
+  line "L and the timer's clk_skew of each path add up to the setup uncertainty: %s ns" [join $sums ", "]
+
+  line ""
+  line "memory leads by mode and corner: clk_dsp insertion and skew, SRAM clock pins included, against the"
+  line "planned %.2f ns and %.2f ns, read ports ahead of their region, and the smallest read slack" \
+    $planned_insertion $planned_skew
+  line "%-12s %-10s %-8s %-6s %s" mode/corner insertion skew leads "read slack"
+  foreach key $keys {
+    lassign $detail($key,dsp) insertion skew
+    set leads [llength [array names detail "$key,lead,*"]]
+    set worst ""
+    if {[lindex $key 0] in $memory_read_modes} {
+      foreach record $read_records($key) {
+        if {[lindex $record 1] eq "ok" && ($worst eq "" || [lindex $record 2] < $worst)} {
+          set worst [lindex $record 2]
+        }
+      }
+    }
+    line "%-12s %-10.3f %-8.3f %-6d %s" $key $insertion $skew $leads [signed $worst]
+  }
+}
+
 gate_enable_report $keys
 
 # inferred gates, one row for each mode whose enables are timed
-proc signed {value} {
-  if {$value eq ""} {
-    return -
-  }
-  return [format %+.3f $value]
-}
-
 set inferred_names [lsort -dictionary [lmap item $detail($first_key,inferred) { lindex $item 0 }]]
 if {[llength $inferred_names] > 0} {
   line ""
