@@ -41,6 +41,20 @@ garonne_sic_eco2,setup_slack_ns,0.622782
 garonne_sic_eco2,synth_cells,47079
 garonne_sic_eco2,timed_endpoints,28270
 garonne_sic_eco2,wire_length_um,3.81856e+06
+garonne_sic_hs,bench_update_cycles,4180
+garonne_sic_hs,cell_area_um2,886596
+garonne_sic_hs,core_area_um2,4.22474e+06
+garonne_sic_hs,die_area_um2,4.31691e+06
+garonne_sic_hs,excepted_endpoints,1308
+garonne_sic_hs,exceptions,28
+garonne_sic_hs,hold_slack_ns,0.052775
+garonne_sic_hs,max_delays_ns,139.072
+garonne_sic_hs,period_ns,7.692
+garonne_sic_hs,power_mw,50.3147
+garonne_sic_hs,setup_slack_ns,0.11496
+garonne_sic_hs,synth_cells,47491
+garonne_sic_hs,timed_endpoints,28270
+garonne_sic_hs,wire_length_um,3.89674e+06
 garonne_sic_lp,bench_update_cycles,4180
 garonne_sic_lp,cell_area_um2,869424
 garonne_sic_lp,core_area_um2,4.22474e+06
