@@ -216,3 +216,89 @@ balance buffer, the first of three ahead of their spines. Every SRAM clock pin l
 nearest 11 ps from its end (u_res5 at the fast corner). The enable paths keep
 at least +5.868 ns of setup and +0.790 ns of hold. rec_clk_out leaves its
 port 84 ps before the east stage's mean arrival at the slow corner.
+
+Release 1.2-hs
+--------------
+
+Release 1.2-hs builds the trunk, gates, spines and trees of release 1.1 at
+7.692 ns, and adds a clock lead for the memories whose read path would
+otherwise be short. A memory with a lead has its read-port clock pin (A_CLK)
+arrive ahead of its own read-data registers. The lead L is the read check's
+clock term: the early arrival at the capturing read register less the late
+arrival at A_CLK, after credit for the clock path that both share. At
+8.474 ns release 1.1 hung every memory pin in the middle of its region's
+range, and the worst residual read had L = -0.203 ns. At 7.692 ns that read
+fails by 0.140 ns, so the plan sizes L per memory to the read path's
+shortfall plus a margin.
+
+The tree stage sets the leads on a global route of the whole design (flow/cts.tcl).
+Every memory pin is first hung on a leaf net near the middle of its region's
+range, as in release 1.1. The stage then times each read path, and a memory
+whose worst read slack is under 0.10 ns moves its A_CLK to the latest net of
+its region's tree that arrives early enough for the shortfall plus 0.10 ns,
+within 300 um of the pin and under the fanout limit. The nets below the read
+registers' own spine taps are searched first, so that the memory's branch
+splits from its registers' branch at their tap and the lead carries no
+on-chip variation of another tap's tree. B_CLK, the write port of a residual
+memory, stays on its leaf. The input delay cells of every memory are sized
+after the leads, at both corners, against the new arrivals.
+
+The clock report gives for each memory, in both modes at both corners, the
+arrival at A_CLK, its read registers' range, the lead over its region's
+earliest register, L and the read slack, and fails a negative read slack. It
+also fails a lead on u_ref or u_eqs unless their own read slack on their
+capturing register's leaf would be under the margin, since their reads keep
+over 1 ns. With leads, the plan holds clk_dsp skew to 0.5 ns over every sink,
+memory pins included, and insertion to 2.75 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - A_CLK moved earlier by the tree stage (ns)
+     - lead over the region's earliest register, slow (ns)
+     - L, slow / fast (ns)
+     - read slack, slow / fast (ns)
+   * - u_res1
+     - 0.176
+     - 0.101
+     - -0.012 / -0.006
+     - +0.192 / +4.803
+   * - u_res2
+     - 0.114
+     - 0.035
+     - -0.007 / -0.025
+     - +0.204 / +4.786
+   * - u_res3
+     - 0.274
+     - 0.156
+     - +0.095 / +0.039
+     - +0.300 / +4.848
+   * - u_res4
+     - 0.146
+     - 0.107
+     - +0.017 / +0.000
+     - +0.220 / +4.811
+   * - u_res5
+     - 0.140
+     - 0.050
+     - +0.088 / +0.023
+     - +0.154 / +4.777
+   * - u_res0, u_tap0, u_tap1 (no lead)
+     - 
+     - 
+     - -0.089, -0.093, -0.124 (slow)
+     - +0.115, +0.267, +0.231 (slow)
+   * - u_ref, u_eqs (no lead)
+     - 
+     - 
+     - -0.143, -0.132 (slow)
+     - +1.061, +1.164 (slow)
+
+On the routed layout with the sign-off's extraction, clk_dsp insertion is
+2.151 ns at the slow corner and 0.973 ns at the fast one, skew over every
+sink 0.362 ns and 0.165 ns, the three gates' clock pins lie within 1 ps of
+each other, and 82.4% of the clk_dsp registers (4,020 of 4,877) are gated.
+The enable paths keep at least +4.506 ns of setup and +0.723 ns of hold.
+clk_rec reaches 1.969 ns with 0.125 ns of skew. The figures are those of
+runs/clock_report-1.2-hs.txt.

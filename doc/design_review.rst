@@ -6,9 +6,10 @@ later, by reviewers who had no part in it. Each finding below gives the
 failing case, its severity, the fix taken into the plan, and the test or run
 that covers it. Cases DR-11 to DR-14 come from the second review, DR-15
 and DR-16 from the review of release 1.1, the counter clear, DR-17 to
-DR-19 from the review of release 1.1-lp, the power derivative, and DR-20 to
+DR-19 from the review of release 1.1-lp, the power derivative, DR-20 to
 DR-23 from the review of release 1.2, the equalizer's start gain made in the
-metal layers.
+metal layers, and DR-24 to DR-26 from the review of release 1.2-hs, the
+130 MHz speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +289,50 @@ metal layers.
        the rebuilt 1.1 does not match it.
      - eco2-base-check in make signoff, and its faulty case eco2-base-case,
        in which a 1.1 layout with one cell moved stops the stage.
+   * - DR-24
+     - high
+     - Release 1.2-hs, the path that binds. The plan aimed a clock lead at
+       the SRAM reads, taking release 1.1's worst slack of +0.623 ns as a
+       read path, but nothing recorded which class that endpoint is. If it is
+       logic, it is 0.14 ns short at 7.692 ns whatever the lead, and so is
+       every endpoint of 1.1 below +0.76 ns, while the lead still costs the
+       read registers' fan-out.
+     - The released 1.1 layout is timed first with the sign-off's parasitics
+       and the grade's constraints, and its failing endpoints are tabulated
+       by class, then synthesis and a placement at 7.692 ns. A lead is sized
+       only where a read path is shown short. A logic class left more than
+       about 0.3 ns short is the grade's limit, and a pipeline stage for it a
+       reviewed patch of the grade's own RTL.
+     - Run hs-1: the 22 failing endpoints of 1.1 at 7.692 ns are all reads
+       of u_res2 to u_res5, and no logic class of the first placement comes
+       within 0.12 ns of failing; the grade's sign-off slack by class.
+   * - DR-25
+     - medium
+     - Release 1.2-hs, the size of the lead. A lead of 0.25 ns against a
+       0.14 ns shortfall leaves 0.11 ns, while leaf arrivals at placement
+       were off by up to 100 ps at slow, flow and sign-off slack differ by
+       20 ps, and a lead built by delaying the read registers is credited at
+       0.95 of its delay: about 35 ps short at sign-off in the worst case.
+     - L is the setup check's clock term after common-path credit, sized per
+       memory to its read path's shortfall plus a margin of at least 50 ps
+       on global-route timing (0.10 ns), confirmed on routed extraction, and
+       taken off the memory's branch at its read registers' own spine tap.
+     - The clock report's lead and read slack per memory at both corners;
+       the sign-off's setup on every read endpoint (run hs-1).
+   * - DR-26
+     - medium
+     - Release 1.2-hs, leads where none is needed. u_ref and u_eqs access in
+       5.02 to 5.46 ns at slow, over 1 ns faster than the tap and residual
+       memories, so their reads keep over 1 ns at 7.692 ns. A lead on u_ref
+       only costs ref_rdata, which feeds the MAC operands and runs across the
+       upper residual strip to the update lanes behind another regional
+       gate.
+     - The lead is set per memory from its own read slack. u_ref and u_eqs
+       keep 1.1's rule, their clock pin inside their region's register range,
+       unless the timing shows a need.
+     - The clock report's lead per memory, which fails a lead on u_ref or
+       u_eqs, with its faulty case; the sign-off's slack of the update
+       lanes' endpoints at slow (run hs-1).
 
 The review of release 1.2 worked through ordinary operation, resets and
 limits, the metal-only method and the budgets, and found the following sound.
@@ -298,3 +343,17 @@ the spare cells of one band. No register, clock net or scan chain changes, so
 scan, the reset check and the clock targets are those of release 1.1.
 Equivalence closes once reg_port is among the changed modules, because the
 equalizer's multipliers are release 1.0's gates in both netlists.
+
+The review of release 1.2-hs worked through ordinary operation at 130 MHz,
+limits and mode changes, and the budgets, and found the following sound. A
+sample period of 5,417 cycles leaves room for an update of at most 4,204
+cycles at Nu = 3, and the RTL holds no frequency constant. The testbench
+takes the clk_dsp period from its run options and times its windows in
+cycles. The FIFO pointers and the toggle handshake do not depend on the
+clock ratio. Skew of about 0.33 to 0.36 ns and insertion of at most 2.32 ns
+with a lead on the tap and residual memories, the memory inputs' setup and
+hold with the lead, the slow corner still binding, read-data hold at fast,
+scan shift, the gate enables, the symbol ports, the resets, the equivalence
+method and about 3,000 um2 of spares all fit their budgets. An earlier
+memory clock eases the hold of the memory's inputs and costs their setup,
+the reverse of what DR-8 said.

@@ -757,3 +757,124 @@ agree with flat timing of the layout within 3.0 ps in every port group
 constraints within 0.6 ps (run eco2-1). The change touches no port path, so
 a chip that closed timing with release 1.1's models stays closed with these. The views of releases 1.0, 1.1 and
 1.1-lp stay in views/, views/1.1 and views/1.1-lp.
+
+Release 1.2-hs
+--------------
+
+Release 1.2-hs is the function of release 1.2 laid out again for a clk_dsp of
+130 MHz (7.692 ns), and replaces release 1.2 at the chip level. Its function,
+register map and VERSION (0x0102), its outline, pins and pin order, its modes,
+port budgets in ns and the clocks of its scan chains are those of release 1.2.
+What the chip team changes is the clock and the block's timing views:
+
+- clk_dsp comes from the clock generator at 130 MHz, and the chip's
+  constraints give it 7.692 ns with 0.231 ns of setup uncertainty.
+- The maximum delays of one clk_dsp period on the clock crossings and on
+  rst_dsp_n become 7.692 ns.
+- The block is timed with the views in views/1.2-hs and the stand-alone SDCs
+  that ``make views-hs`` writes, in place of those of release 1.2. The
+  budgets of sym_valid, sym_data and sym_ready stay at 3.4 ns, which now
+  leaves the chip 4.3 ns of the period in place of 5.1 ns.
+- At 130 MHz a sample period is 5,417 clk_dsp cycles. The canceller still
+  filters and updates every channel within 4,500 cycles, so the front end and
+  the decoder see the same streams.
+
+Scan
+~~~~
+
+The chains hold the same registers on the same clocks and regions as in
+release 1.2, the spare registers included, in an order that placement gives.
+scan_out is held at 0 outside shift by an AND with scan_en.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - region
+     - registers in 1.2
+     - registers in 1.2-hs
+   * - 0
+     - clk_dsp
+     - filter
+     - 816
+     - 818
+   * - 1
+     - clk_dsp
+     - filter
+     - 820
+     - 819
+   * - 2
+     - clk_dsp
+     - update
+     - 1,454
+     - 1,454
+   * - 3
+     - clk_dsp
+     - equalizer
+     - 927
+     - 929
+   * - 4
+     - clk_dsp
+     - ungated
+     - 844
+     - 841
+   * - 5
+     - clk_fe
+     -
+     - 630
+     - 630
+   * - 6
+     - clk_reg
+     -
+     - 344
+     - 344
+   * - 7
+     - clk_rec
+     -
+     - 274
+     - 274
+
+Spare cells
+~~~~~~~~~~~
+
+The flow places the spare cells of release 1.1 before the clock tree, so a
+chip on the base layers of release 1.2-hs can take a metal fix in the way
+release 1.2 was made. Each of the filter, update and equalizer bands holds
+three groups, at a sixth, a half and five sixths of the core's width, halfway
+between the band's macro strips. Each group holds two each of sg13g2_inv_2,
+sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_mux2_1 and sg13g2_buf_2 with their
+inputs on a tie-low cell of their own and their outputs open, and two scan
+registers (sg13g2_sdfrbpq_1) with D tied low, on their region's chain and
+tree. Spare names give band, group, type and index, for example
+spare_update_1_mux_0. ``make hs-spare-check`` counts them by band, type and
+third of the width in the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - each group
+     - each band
+     - in all
+   * - sg13g2_inv_2, sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_mux2_1, sg13g2_buf_2
+     - 2 of each
+     - 6 of each
+     - 90
+   * - sg13g2_sdfrbpq_1, scan register
+     - 2
+     - 6
+     - 18
+
+Views
+~~~~~
+
+``make views-hs`` makes the views of release 1.2-hs with the rules of ``make
+views`` and the grade's constraints into build/garonne_sic_hs/views, and
+copies the timing models and the abstract into views/1.2-hs. The abstract has
+the pins and outline of release 1.1, which ``make hs-pins-check`` compares.
+The timing models agree with flat timing of the layout within 1.7 ps in every
+port group (scan_out hold in shift), and the stand-alone SDCs, with clk_dsp
+at 7.692 ns, with the flow's constraints within 1.1 ps. The models' clock
+arrivals at the port registers are those of the new layout, so a chip closes
+its timing again with them.

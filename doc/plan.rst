@@ -419,3 +419,106 @@ but for the loads of the changed nets, and the recording bus at two cycles.
 Release 1.1-lp carries no spare cells, so a chip on its base layers cannot
 take a metal fix. Release 1.2 is made on the base layers of release 1.1
 only.
+
+Release 1.2-hs
+--------------
+
+Release 1.2-hs is the function of release 1.2 for a modem whose clock
+generator runs clk_dsp at 130 MHz (7.692 ns). It is laid out again from the
+1.2 RTL and replaces release 1.2 without a change at the chip level other
+than the clock: the same function, register map and VERSION (0x0102), the
+same outline, pins and pin order, modes, scan ports and chain clocks, and the
+recording bus at two clk_rec cycles. At 130 MHz a sample period is 5,417
+cycles, and the update keeps its limit of 4,500 cycles, so the processing of
+a sample is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.2
+     - 1.2-hs
+   * - clk_dsp period, setup uncertainty
+     - 8.474 ns, 0.25 ns
+     - 7.692 ns, 0.231 ns (3%)
+   * - maximum delay of one clk_dsp period (clock crossings, rst_dsp_n)
+     - 8.474 ns
+     - 7.692 ns
+   * - clk_fe, clk_reg, clk_rec, port budgets, shift mode, hold uncertainty
+     - as specified
+     - unchanged
+   * - clk_dsp insertion, skew, regional gate pins, gated share
+     - 3.0 ns (plan 2.75), 0.6 ns, 150 ps, 80%
+     - unchanged, with skew at most 0.5 ns by plan
+   * - outline, pins, layers, static IR drop
+     - those of release 1.1
+     - the same
+   * - spare cells
+     - 90 logic cells and 18 scan registers, placed by the ECO of 1.1
+     - the same types and counts, placed by the flow before the tree
+
+The grade has its own functional constraints (constraints/func_hs.sdc). They
+are those of the releases before it with clk_dsp at 7.692 ns and 0.231 ns of
+setup uncertainty, and with every maximum delay of one clk_dsp period (the
+clock crossings and rst_dsp_n) at 7.692 ns. The shift constraints do not
+depend on the clk_dsp period and are shared. The grade's copy is the 1.2
+copy with a design file that gives clk_dsp 7.692 ns, so the testbench runs
+the FIFO, the settings handshake and the symbol stream at the new clock
+ratios, and the sign-off's gate simulation and the project's reset check run
+at the new period.
+
+Paths at 7.692 ns
+~~~~~~~~~~~~~~~~~
+
+The worst paths were measured before anything was planned on them (runs
+hs-1). Timed with the sign-off's slow parasitics and the grade's constraints,
+the released 1.1 layout fails 22 endpoints, every one a read of port A of a
+residual memory (u_res2 to u_res5), by up to 0.140 ns. No logic class fails:
+the next endpoints are reads of u_res0, u_res1 and the tap memories, then a
+port path at +0.025 ns. The worst read loses 6.947 ns to the memory's access
+and 0.317 ns to the scan register's setup, and its clock term is against it:
+the memory's clock pin arrives 0.302 ns after its read register's early
+arrival, 0.203 ns after common-path credit. Synthesis at 7.692 ns meets its
+own estimate with 0.09 ns to spare, and the first placement with ideal
+clocks leaves every endpoint positive, the residual reads closest (+0.078 ns).
+The read class is therefore fixed by the clock tree, and no logic class needs
+a pipeline stage, so the grade keeps the RTL of release 1.2.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+A memory whose read path is short gets a clock lead L, its clock pin arriving
+ahead of its own read-data registers. L is the setup check's clock term, the
+early arrival at the read register less the late arrival at the memory's
+clock pin after common-path credit. After the trees are built and the memory
+pins hung on their leaf nets as in release 1.1, the tree stage times every
+read path on a global route. A memory whose worst read slack is under
+memory_lead_margin (0.10 ns) moves its read clock pin up its region's tree
+to the latest net that arrives early enough for the shortfall plus that
+margin, within 300 um of the pin and under the fanout limit. The nets of the
+read registers' own spine taps are tried first, so that the memory's branch
+splits from theirs at the tap, and the whole region's tree only where none
+is early enough. The margin of 0.10 ns is 50 ps plus what flow and sign-off
+timing of a single leaf have differed by. u_ref and u_eqs read in 5.0 to 5.5
+ns and keep 1.1's rule that their clock pin lies inside their region's
+register range, and so does every memory whose read path has the margin
+without a lead. The memory input delay cells are then sized against the new
+arrivals, at both corners, with scan_en free so that shift paths are timed
+too: an earlier memory clock eases the hold of its inputs and costs their
+setup.
+
+Spares
+~~~~~~
+
+The flow places release 1.1's spare cells after the first global placement,
+before the scan chains are stitched and the trees built. In each of the
+filter, update and equalizer bands, halfway between its macro strips, a group
+stands at a sixth, a half and five sixths of the core's width (beside the
+gate cluster's fence, where the update band's middle group would fall in
+it). Each group holds two each of sg13g2_inv_2, sg13g2_nand2_2,
+sg13g2_nor2_2, sg13g2_mux2_1 and sg13g2_buf_2 with their inputs on a tie cell
+of their own and kept from optimization, and two sg13g2_sdfrbpq_1 scan
+registers with D tied low and the reset tied off, on their region's gated
+clock. The spares stay at their places while the placer spreads the other
+cells, and are legalized with them. The registers join their region's chain
+and tree like their neighbours, and every spare counts in utilization.
