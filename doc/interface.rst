@@ -4,7 +4,7 @@ Interface
 garonne_sic has four clock domains and five interfaces. Every port is a plain
 scalar or vector, and every data port is registered close to its pin.
 
-This specification covers releases 1.0, 1.1, 1.1-lp and 1.2. Release 1.1
+This specification covers releases 1.0, 1.1, 1.1-lp, 1.2 and 1.2-hs. Release 1.1
 adds a counter clear and a version register (see Counter clear) and keeps the
 ports, timing budgets and every other behaviour of release 1.0. It is made as
 a change on the release 1.0 layout. Release 1.1-lp is release 1.1 laid out
@@ -12,6 +12,9 @@ again and behaves as release 1.1. Release 1.2 changes the equalizer's
 centre coefficient after a clear (Resampler and equalizer arithmetic, section
 Clear and initial state) and the value of VERSION, and keeps everything else
 of release 1.1. It is made in the metal layers of the release 1.1 layout.
+Release 1.2-hs is release 1.2 for a clk_dsp of 7.692 ns (130 MHz), laid out
+again. It behaves as release 1.2, and where this specification gives a time
+that follows from the clk_dsp period, the grade's value is given beside it.
 
 Ports
 -----
@@ -28,7 +31,7 @@ Ports
    * - clk_dsp
      - in
      - 1
-     - 8.474 ns
+     - 8.474 ns (7.692 ns in release 1.2-hs)
      - south
      - canceller, resampler and equalizer clock
    * - clk_fe
@@ -163,8 +166,8 @@ registers.
      -
    * - sym_ready; sym_valid, sym_data
      - func
-     - 3.4 ns of 8.474 ns
-     - 3.4 ns of 8.474 ns
+     - 3.4 ns of 8.474 ns (of 7.692 ns in release 1.2-hs)
+     - 3.4 ns of 8.474 ns (of 7.692 ns in release 1.2-hs)
    * - reg_req, reg_write, reg_addr, reg_wdata; reg_ack, reg_rdata
      - func
      - 22 ns of 40 ns
@@ -260,7 +263,7 @@ waiting for channel 0 after a discarded set are not counted again.
 The staging buffer holds one complete set while the canceller works on the
 previous one. While it holds a waiting set, the FIFO is not read. Sets are
 processed in arrival order. At the nominal rate of one set every 41.67 us
-(4,917 clk_dsp cycles) the FIFO never fills.
+(4,917 clk_dsp cycles, 5,417 in release 1.2-hs) the FIFO never fills.
 
 Output stream
 -------------
@@ -441,11 +444,12 @@ reads 0. VERSION reads the release of the block:
      - 0, an unused address
    * - 1.1 and 1.1-lp
      - 0x0101
-   * - 1.2
+   * - 1.2 and 1.2-hs
      - 0x0102
 
 Releases 1.1 and 1.1-lp read the same value because they have the same
-function and register map.
+function and register map, and so do releases 1.2 and 1.2-hs. Firmware that
+needs the clk_dsp rate takes it from the board, not from VERSION.
 
 The exact arithmetic of each field is given in the specification.
 

@@ -143,7 +143,7 @@ eq_adapt_en is 0 the filter, decision and feedback history run and no
 coefficient changes.
 
 The coefficients after a clear set the filter's starting gain, which depends
-on the release (section Clear and initial state). In release 1.2 the filter
+on the release (section Clear and initial state). In releases 1.2 and 1.2-hs the filter
 starts at twice the mean of the eight channels, so a signal of about 4,096
 per component on every channel gives soft symbols at the decision amplitude.
 Releases 1.0, 1.1 and 1.1-lp start at the mean, which needs about 8,192. The
@@ -188,7 +188,7 @@ Only the centre coefficient differs between releases:
      - mean of the eight channels
      - about 8,192 per component
      - none
-   * - 1.2
+   * - 1.2, 1.2-hs
      - 4,096 + 0j (0.25)
      - twice the mean of the eight channels
      - about 4,096 per component
