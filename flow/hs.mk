@@ -11,7 +11,7 @@ HS_PERIOD := 7.692
 HS_VECTORS := $(HS_SOURCE)/tests/cases/vectors
 HS_PINS := $(HS_BUILD)/pins.tsv
 HS_MAKE = $(MAKE) --no-print-directory BUILD=$(HS_BUILD) DESIGN_JSON=$(HS_DESIGN_JSON) FLOW_VARIANT=hs \
-  FUNC_SDC=$(HS_FUNC_SDC) FLOORPLAN_PINS=$(HS_PINS)
+  FUNC_SDC=$(HS_FUNC_SDC) FLOORPLAN_PINS=$(HS_PINS) SIGNOFF_CONFIG=$(HS_CONFIG)
 HS_TARGETS := synth floorplan place cts route final gds final-timing clock-report clock-report-final \
   floorplan-check picture congestion-map early
 
@@ -40,7 +40,7 @@ hs-bench: $(HS_DESIGN_JSON)
 
 # the layout stages of release 1.0 in the grade's folder
 $(addprefix hs-,$(HS_TARGETS)): $(HS_DESIGN_JSON) $(HS_PINS)
-	+$(HS_MAKE) $(patsubst hs-,,$(patsubst hs-%,%,$@))
+	+$(HS_MAKE) $(patsubst hs-%,%,$@)
 
 # the pins and pin order of release 1.1, which 1.2 keeps
 $(HS_PINS): $(ECO_FINAL_DEF) scripts/def_pins.py
