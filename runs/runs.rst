@@ -301,3 +301,33 @@ cell area without fill.
      - 0
      - 0.888
      - signoff-9.rst
+   * - hs-1
+     - 1bbf410
+     - release 1.2-hs at 7.692 ns, first layout with leads from any tap of the region: sign-off slack and clocks pass (+0.109 ns, read of u_res0)
+     - +0.109
+     - 0
+     - +0.052
+     - 0
+     - 0
+     -
+     - hs-1.rst
+   * - hs-1
+     - e08de08
+     - release 1.2-hs, second layout with leads from the read registers' own taps: SIGNOFF PASS with --record, every project step passing
+     - +0.115
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 0.887
+     - hs-1.rst
+   * - release-8
+     - e08de08
+     - release run of 1.2-hs on the hs-1 layout: SIGNOFF PASS, 31 passed, 13 min 47 s
+     - +0.115
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 0.887
+     - hs-1.rst
