@@ -260,6 +260,14 @@ with its faulty case, and the power breakdown. The release run
 (``--release``, run release-8) gave SIGNOFF PASS with 31 checks passed in
 13 min 47 s, its largest process at 7.0 GB.
 
-Not run here: ``make signoff`` with five releases from an empty build
-folder. The layout's spare groups were checked by count and third of the
+``make signoff`` with five releases was started from an empty build folder
+in a fresh clone at commit 1bd6197 and stopped after 55 minutes, during the
+first of its five sign-off runs, because the whole would not have ended
+within the session. Its layouts took 13 minutes. The final DEF and routed
+netlist of releases 1.0, 1.1, 1.1-lp and 1.2 equal those of run signoff-9,
+the rebuilt 1.1 and 1.1-lp match their fingerprints, the grade's equal the
+layout signed off here, and the views of every lane and the checks of 1.2's
+base passed. The release 1.0 sign-off run had passed lvs and rtl when it was
+stopped; its DRC's extra rules, which run on one core, had taken 23 minutes
+by then. The layout's spare groups were checked by count and third of the
 width, not by distance to logic.

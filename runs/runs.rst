@@ -331,3 +331,13 @@ cell area without fill.
      - 0
      - 0.887
      - hs-1.rst
+   * - hs-1
+     - 1bd6197
+     - make signoff of five releases from an empty build, stopped after 55 min in the first sign-off run (1.0), since it would not end within the session; the five layouts, views and 1.2's base checks passed, layouts equal to signoff-9's and to hs-1's
+     -
+     -
+     -
+     -
+     -
+     -
+     - hs-1.rst
