@@ -305,7 +305,8 @@ metal layers, and DR-24 to DR-26 from the review of release 1.2-hs, the
        reviewed patch of the grade's own RTL.
      - Run hs-1: the 22 failing endpoints of 1.1 at 7.692 ns are all reads
        of u_res2 to u_res5, and no logic class of the first placement comes
-       within 0.12 ns of failing; the grade's sign-off slack by class.
+       within 0.12 ns of failing; the grade's sign-off slack by class. Run
+       signoff-10 gives the same sign-off slack at the release commit.
    * - DR-25
      - medium
      - Release 1.2-hs, the size of the lead. A lead of 0.25 ns against a
@@ -318,7 +319,8 @@ metal layers, and DR-24 to DR-26 from the review of release 1.2-hs, the
        on global-route timing (0.10 ns), confirmed on routed extraction, and
        taken off the memory's branch at its read registers' own spine tap.
      - The clock report's lead and read slack per memory at both corners;
-       the sign-off's setup on every read endpoint (run hs-1).
+       the sign-off's setup on every read endpoint (runs hs-1 and
+       signoff-10).
    * - DR-26
      - medium
      - Release 1.2-hs, leads where none is needed. u_ref and u_eqs access in
@@ -332,7 +334,7 @@ metal layers, and DR-24 to DR-26 from the review of release 1.2-hs, the
        unless the timing shows a need.
      - The clock report's lead per memory, which fails a lead on u_ref or
        u_eqs, with its faulty case; the sign-off's slack of the update
-       lanes' endpoints at slow (run hs-1).
+       lanes' endpoints at slow (runs hs-1 and signoff-10).
 
 The review of release 1.2 worked through ordinary operation, resets and
 limits, the metal-only method and the budgets, and found the following sound.

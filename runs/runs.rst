@@ -341,3 +341,23 @@ cell area without fill.
      -
      -
      - hs-1.rst
+   * - signoff-10
+     - 1e23dc4
+     - make signoff of five releases from an empty build, one sign-off run at a time: 1.0, 1.1, 1.2-hs, 1.2 and 1.1-lp SIGNOFF PASS; 97 steps passed, 1 open (1.0's listed reset check), 0 failed; 3 h 44 min; layouts equal to signoff-9's and hs-1's
+     - +0.623 / +0.623 / +0.483 / +0.623 / +0.115
+     - 0
+     - +0.050 / +0.050 / +0.051 / +0.050 / +0.053
+     - 0
+     - 0
+     - 0.876 / 0.888 / 0.869 / 0.888 / 0.887
+     - signoff-10.rst
+   * - release-9
+     - 1e23dc4
+     - release run of 1.2-hs on the signoff-10 build: SIGNOFF PASS, 31 passed, 12 min 15 s
+     - +0.115
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 0.887
+     - signoff-10.rst
