@@ -224,9 +224,10 @@ No port accepts a transfer while the logic behind it is in reset:
   discarded. After rst_fe_n rises, the words presented at the first three
   clk_fe edges are discarded and the word at the fourth edge is the first one
   kept, because the write side waits two clk_fe cycles for the read side's
-  state through a synchronizer that its own reset cleared. After the clk_dsp
-  side is released the write side resumes within three clk_fe edges, long
-  before the memory clear ends;
+  state through a synchronizer that its own reset cleared. After rst_dsp_n
+  rises, the words presented at the first three clk_fe edges may be
+  discarded and every word from the fourth edge on is kept, long before the
+  memory clear ends;
 - reg_ack stays low while clk_reg logic is in reset, and a request held across
   the release is answered after it;
 - sym_valid is low while clk_dsp logic is in reset, and the symbol FIFO is
@@ -237,6 +238,8 @@ After rst_dsp_n ends, the block clears the tap, residual, reference and
 equalizer memories (about 520 clk_dsp cycles), then waits for one transfer of
 the register set (see Settings transfer). Only then does it read the sample
 FIFO. STATUS.clear_done reads 1 from the first status snapshot after that.
+A partial set cut by rst_dsp_n is not counted in DROPPED_SETS, because the
+counters are reset with it.
 
 Samples
 -------
@@ -255,10 +258,18 @@ The clk_dsp side reads the FIFO into a staging buffer and checks the order:
   starts a new one;
 - any other channel (out of order, repeated, or above 8) discards the partial
   set and the word, and words are then discarded until a channel 0 arrives;
-- a FIFO clear by either reset discards the partial set.
+- a FIFO clear by either reset discards the partial set. A complete set
+  that already waits in the staging buffer is kept by rst_fe_n.
 
 DROPPED_SETS counts each discarded partial set once. Words discarded while
 waiting for channel 0 after a discarded set are not counted again.
+
+While no set waits in the staging buffer, a word reaches the framing within
+two clk_fe cycles of the edge that sampled it. A partial set whose first word
+was sampled two or more clk_fe cycles before rst_fe_n falls is therefore
+counted once, and for a later fall it may be counted or not. The count is
+made when the FIFO clear ends after rst_fe_n rises, and STATUS shows it only
+from then.
 
 The staging buffer holds one complete set while the canceller works on the
 previous one. While it holds a waiting set, the FIFO is not read. Sets are
@@ -286,14 +297,17 @@ The register port is a four-phase handshake on clk_reg:
 
 1. the host raises reg_req with reg_write, reg_addr and reg_wdata, and holds
    them until reg_ack rises;
-2. the block raises reg_ack one or more cycles later; for a read, reg_rdata is
-   valid while reg_ack is 1;
+2. the block raises reg_ack at the second clk_reg edge at which it samples
+   reg_req high. For a read, reg_rdata is valid while reg_ack is 1 and holds
+   the register's value in the clk_reg cycle before the edge at which reg_ack
+   rises;
 3. the host lowers reg_req;
-4. the block lowers reg_ack in the cycle after it samples reg_req low. The
-   next request may then begin.
+4. the block lowers reg_ack at the second clk_reg edge at which it samples
+   reg_req low. The next request may then begin.
 
 Every address is acknowledged. Writes to read-only or unused addresses have no
 effect and do not set STATUS.pending, and reads of unused addresses return 0.
+Bits outside a register's fields read 0 and ignore writes.
 The last column gives the release that introduced each register.
 
 .. list-table::
@@ -335,7 +349,8 @@ The last column gives the release that introduced each register.
      - RW
      - [15:0]
      - 0x0010
-     - no tap update while lag 0 (real part) is below this value
+     - no tap update while lag 0 (real part) is below this value, compared
+       unsigned, so that 0x8000 and above stop every update
      - 1.0
    * - 0x04
      - RATE
@@ -474,9 +489,13 @@ idle. Settings and status therefore move even when no complete set arrives.
      - the set finishes with the old values; the first set taken after the
        transfer that carries the write uses the new ones
    * - a write while a set is processed and the next set already waits
-     - the waiting set can be taken in the cycle after the first one ends,
-       with no load between them, and then also runs with the old values;
-       STATUS.pending stays 1 until the write is loaded
+     - the waiting set is taken CYCLES.last + 13 clk_dsp cycles after the
+       first one's take, with no load between them, and also runs with the
+       old values; STATUS.pending stays 1 until the write is loaded
+   * - sets arriving faster than they are processed
+     - a waiting set is taken after every set and no boundary occurs, so no
+       write is loaded, no clear acts and the status does not change until
+       the input slows
    * - two writes before one transfer
      - the later values are carried; STATUS.pending stays 1 until they are
        loaded
@@ -486,14 +505,18 @@ idle. Settings and status therefore move even when no complete set arrives.
      - acknowledged, and carried by the first transfer after the release
    * - rst_dsp_n alone
      - shadows return to reset values; the whole register set is carried
-       again before the first set is processed
+       again before the first set is processed. STATUS.pending keeps its
+       value, and a write not yet loaded stays pending until the first
+       transfer after the release carries it. The status snapshot is kept,
+       so STATUS (clear_done, counters and clears) reads its values from
+       before the reset until the first transfer after the memory clear
+       completes; clear_done does not tell when the clear has ended
    * - rst_reg_n alone
      - register file and snapshot return to reset values, the transfer in
        flight is abandoned, and the reset values are carried at the next
-       boundary
-   * - either reset alone
-     - STATUS.pending returns to 0, because it records writes only; the
-       shadows equal the register file again after the next transfer
+       boundary. STATUS.pending returns to 0, because it records writes
+       only, and the shadows equal the register file again after the next
+       transfer
    * - a status read
      - returns the snapshot of the last transfer, never a counter in motion;
        counters never appear to decrease except after a reset or a clear

@@ -359,8 +359,12 @@ CYCLES.largest holds the largest value since reset or, from release 1.1,
 since its last clear (Interface, section Counter clear). Both saturate at
 8,191.
 Six cycles after the set's last row is issued the pipeline is empty and the
-set is counted in SETS. The handoff that follows takes ten cycles when the
-equalizer region is idle. The largest count, 4,204 cycles, is within the
+set is counted in SETS. When the equalizer region is idle the handoff that
+follows takes eleven cycles (one to see the region idle, eight residual
+writes and two cycles of start), and the sequencer is idle in the cycle after
+it. A set that waits in the staging buffer is taken in the next cycle, 14
+cycles after the last memory write of the set before it and CYCLES.last + 13
+cycles after that set's take. The largest count, 4,204 cycles, is within the
 specification's limit of 4,500 cycles, and a set with its drain and handoff
 ends well inside the sample period of 4,917 cycles.
 

@@ -99,8 +99,7 @@ Horner's rule and then divided by six:
 
 The bounds of the Lagrange weights keep v2, v1 and y6 inside 20 bits for any
 input and mu. At mu = 0 the output equals x1 exactly. The constant 21,845 is
-2^17 / 6 rounded down, so the output is within about 1.2 LSB of the exact
-cubic.
+2^17 / 6 rounded down, so the output is within 1.6 LSB of the exact cubic.
 
 Equalizer
 ---------
@@ -208,8 +207,8 @@ Residual output
 When CONTROL.out_residual is 1, each sample set writes its residuals into the
 history as usual and then sends them to the output unchanged, in hydrophone
 order 0 to 7. The phase, delay line, coefficients, decisions and symbol count
-do not change. When out_residual returns to 0, interpolation resumes with a
-history that is complete after three sets.
+do not change. Because the history is written in residual mode, interpolation
+resumes at once on the last four sets when out_residual returns to 0.
 
 u_eqs contents
 --------------
