@@ -139,6 +139,7 @@ include eco/base.mk
 include flow/eco2.mk
 include flow/spares.mk
 include flow/hs.mk
+include flow/r13.mk
 
 # equivalence of the placed and stitched netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
@@ -164,20 +165,23 @@ SIGNOFF_STEPS := rc-check views signoff-run power-breakdown power-breakdown-case
 
 # every layout first, in the order in which they build on each other: release 1.0, release 1.1 (the
 # ECO on its routed database, eco/eco.mk) and the 1.2 copy, then release 1.1-lp (flow/lp.mk, which takes
-# the pins of 1.1) beside release 1.2 (flow/eco2.mk, in the metal of 1.1) and release 1.2-hs (flow/hs.mk,
-# from the 1.2 copy with the pins of 1.1). The steps of the releases then run in SIGNOFF_LANES lanes
+# the pins of 1.1) beside release 1.2 (flow/eco2.mk, in the metal of 1.1), release 1.2-hs (flow/hs.mk,
+# from the 1.2 copy with the pins of 1.1) and release 1.3 (flow/r13.mk, from the 1.2 copy and its own
+# patches with the pins of 1.2's abstract). The steps of the releases then run in SIGNOFF_LANES lanes
 # side by side, each lane one step after another, with a summary of its own; the whole sign-off runs of
 # the lanes take SIGNOFF_LOCK one after another
-SIGNOFF_LANES := 4
+SIGNOFF_LANES := 5
 SIGNOFF_LAYOUTS := final gds eco-layout eco-gds eco-reference eco2-source
 SIGNOFF_LAYOUTS_lp := lp-gds
 SIGNOFF_LAYOUTS_1.2 := eco2-synth eco2-layout eco2-gds eco2-reference
 SIGNOFF_LAYOUTS_hs := hs-gds
-SIGNOFF_LANE_STEPS := 1.0+1.1-lp 1.1 1.2 1.2-hs
+SIGNOFF_LAYOUTS_r13 := r13-gds
+SIGNOFF_LANE_STEPS := 1.0+1.1-lp 1.1 1.2 1.2-hs 1.3
 SIGNOFF_STEPS_1.0+1.1-lp := $(SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)
 SIGNOFF_STEPS_1.1 := $(ECO_SIGNOFF_STEPS)
 SIGNOFF_STEPS_1.2 := $(ECO2_SIGNOFF_STEPS)
 SIGNOFF_STEPS_1.2-hs := $(HS_SIGNOFF_STEPS)
+SIGNOFF_STEPS_1.3 := $(R13_SIGNOFF_STEPS)
 
 .PHONY: signoff-layouts $(addprefix signoff-lane-,$(SIGNOFF_LANE_STEPS))
 
@@ -187,7 +191,7 @@ signoff:
 	if [ $$status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory -k -j$(SIGNOFF_LANES) $(addprefix signoff-lane-,$(SIGNOFF_LANE_STEPS)); status=$$?; \
 	fi; \
-	cat $(foreach part,layouts layouts_lp layouts_1.2 layouts_hs $(SIGNOFF_LANE_STEPS),build/signoff_summary_$(part).txt) \
+	cat $(foreach part,layouts layouts_lp layouts_1.2 layouts_hs layouts_r13 $(SIGNOFF_LANE_STEPS),build/signoff_summary_$(part).txt) \
 	  > build/signoff_summary.txt 2> /dev/null; \
 	echo "== make signoff"; cat build/signoff_summary.txt; \
 	echo "$$(grep -c '^PASS' build/signoff_summary.txt) passed, $$(grep -c '^OPEN' build/signoff_summary.txt) open," \
@@ -196,10 +200,10 @@ signoff:
 
 signoff-layouts:
 	$(call run_steps,$(SIGNOFF_LAYOUTS),build/signoff_summary_layouts.txt)
-	@$(MAKE) --no-print-directory -j3 signoff-layouts-lp signoff-layouts-1.2 signoff-layouts-hs
+	@$(MAKE) --no-print-directory -j4 signoff-layouts-lp signoff-layouts-1.2 signoff-layouts-hs signoff-layouts-r13
 
-.PHONY: signoff-layouts-lp signoff-layouts-1.2 signoff-layouts-hs
-signoff-layouts-lp signoff-layouts-1.2 signoff-layouts-hs: signoff-layouts-%:
+.PHONY: signoff-layouts-lp signoff-layouts-1.2 signoff-layouts-hs signoff-layouts-r13
+signoff-layouts-lp signoff-layouts-1.2 signoff-layouts-hs signoff-layouts-r13: signoff-layouts-%:
 	$(call run_steps,$(SIGNOFF_LAYOUTS_$*),build/signoff_summary_layouts_$*.txt)
 
 $(addprefix signoff-lane-,$(SIGNOFF_LANE_STEPS)): signoff-lane-%:
@@ -281,15 +285,17 @@ power-breakdown-case:
 	done < $(POWER_CASE)/expected.txt
 	@echo "power-breakdown-case: the script fails on every planted fault"
 
-# continuous integration
-CI_STEPS := vectors-check model-check rtl-lint bench proofs proofs-case rc-check route-overflow-case synth \
-  reset-known reset-known-case place \
-  floorplan-check floorplan-check-case scan-flush scan-flush-case equivalence early eco-source eco-vectors-check eco-bench \
-  eco2-source eco2-vectors-check eco2-bench hs-source hs-vectors-check hs-bench
+# continuous integration: the locked testbench on the 1.0 sources, then the latest release, 1.3, from its
+# copy through placement; the ECO stages of 1.1 and 1.2 and the layouts of the earlier releases run in
+# make signoff alone
+CI_STEPS := vectors-check model-check rtl-lint bench proofs proofs-case rc-check route-overflow-case \
+  r13-source r13-ci-rtl-lint r13-vectors-check r13-bench r13-bench-lanes r13-synth r13-ci-reset-known r13-ci-reset-known-case \
+  r13-place r13-floorplan-check r13-floorplan-check-case r13-ci-scan-flush r13-ci-scan-flush-case r13-equivalence r13-early
 
 ci:
 	$(call run_steps,$(CI_STEPS),$(BUILD)/ci_summary.txt)
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(LP_BUILD) $(HS_BUILD) build/signoff build/signoff-bench \
-	  build/signoff-bench-eco1 build/signoff-bench-eco2 build/signoff-bench-hs build/signoff_summary*.txt
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(LP_BUILD) $(HS_BUILD) $(R13_BUILD) build/signoff build/signoff-bench \
+	  build/signoff-bench-eco1 build/signoff-bench-eco2 build/signoff-bench-hs build/signoff-bench-r13 \
+	  build/signoff_summary*.txt
