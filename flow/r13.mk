@@ -63,6 +63,35 @@ r13-bench-lanes: $(R13_DESIGN_JSON)
 	  { echo "r13-bench-lanes: the bench runs fail with three MAC lanes"; exit 1; }
 	@echo "r13-bench-lanes: every run passes with three MAC lanes"
 
+# the release's testbench on the RTL of release 1.2, with two and three MAC lanes: the settings run must
+# fail on the DCD sign and the framing run on the set joined after a full FIFO, each with the lines that
+# the case names
+R13_ON_12_DIR := $(R13_BUILD)/bench-on-1.2
+R13_ON_12_CASE := tests/cases/r13_bench_on_1.2
+
+.PHONY: r13-bench-on-1.2
+r13-bench-on-1.2: $(R13_DESIGN_JSON)
+	@rm -rf $(R13_ON_12_DIR)
+	@for lanes in 2 3; do \
+	  work=$(R13_ON_12_DIR)/lanes$$lanes; \
+	  mkdir -p $$work && cp -a $(R13_SOURCE) $$work/source || exit 1; \
+	  (cd $$work/source && patch -p1 -R --quiet --no-backup-if-mismatch < $(CURDIR)/eco/1.3/1-rtl.patch) || \
+	    { echo "r13-bench-on-1.2: the RTL patch does not come off"; exit 1; }; \
+	  diff -r $$work/source/rtl $(ECO2_SOURCE)/rtl > /dev/null || { echo "r13-bench-on-1.2: the RTL is not that of 1.2"; exit 1; }; \
+	  sed -i "s/^  parameter int MAC_LANES = 2$$/  parameter int MAC_LANES = $$lanes/" $$work/source/rtl/$(TOP).sv; \
+	  python3 eco/make_design.py $$work/source $$work/source/tests/cases/vectors > $$work/design_two.json && \
+	  python3 tests/lanes/lanes_design.py $$work/design_two.json $$lanes > $$work/design.json || exit 1; \
+	  sed "s#^design = .*#design = \"$$work/design.json\"#" $(R13_CONFIG) > $$work/$(R13_NAME).toml; \
+	  signoff run $$work/$(R13_NAME).toml --only design,bench --out $$work/signoff > $$work/signoff.log 2>&1; \
+	  grep -q '^PASS  design' $$work/signoff.log || { echo "r13-bench-on-1.2: the design does not read with $$lanes lanes"; exit 1; }; \
+	  while read -r run expected; do \
+	    log=$$(ls $$work/signoff/bench/run.test=$$run,*.log 2> /dev/null); \
+	    grep -qF -- "$$expected" $$log 2> /dev/null || \
+	      { echo "r13-bench-on-1.2: the $$run run with $$lanes lanes did not fail with '$$expected'"; exit 1; }; \
+	  done < $(R13_ON_12_CASE)/expected.txt; \
+	  echo "r13-bench-on-1.2: with $$lanes lanes the settings and framing runs fail on the 1.2 RTL as expected"; \
+	done
+
 # the layout stages of release 1.0 in the release's folder
 $(addprefix r13-,$(R13_TARGETS)): $(R13_DESIGN_JSON) $(R13_PINS)
 	+$(R13_MAKE) $(patsubst r13-%,%,$@)
@@ -98,7 +127,7 @@ R13_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 R13_SIGNOFF_STEPS := views-r13 r13-signoff-run r13-power-breakdown r13-routed-equivalence r13-final-timing \
   r13-clock-report-final r13-clock-report-case r13-clock-report-enable-case r13-scan-flush r13-scan-flush-case \
   r13-reset-known r13-reset-known-case r13-floorplan-check r13-floorplan-check-case r13-gds-check r13-spare-check \
-  r13-spare-check-case r13-pins-check r13-pins-check-case r13-bench-lanes
+  r13-spare-check-case r13-pins-check r13-pins-check-case r13-bench-lanes r13-bench-on-1.2
 
 .PHONY: r13-signoff r13-signoff-run r13-power-breakdown r13-clock-report-case r13-clock-report-enable-case \
   r13-scan-flush r13-scan-flush-case r13-reset-known r13-reset-known-case r13-floorplan-check-case r13-gds-check \
