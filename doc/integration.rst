@@ -878,3 +878,104 @@ port group (scan_out hold in shift), and the stand-alone SDCs, with clk_dsp
 at 7.692 ns, with the flow's constraints within 1.1 ps. The models' clock
 arrivals at the port registers are those of the new layout, so a chip closes
 its timing again with them.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with two faults mended, laid out again at 118 MHz
+(Specification, section Release 1.3). It replaces release 1.2 at the chip
+level: its ports, pins and pin order, outline, constraints, port budgets,
+modes, scan ports and chain clocks are those of release 1.2. The layout is
+new, so the chip closes its timing again with the views in views/1.3 and the
+stand-alone SDCs that ``make views-r13`` writes.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+VERSION (0x15) reads 0x0103, and every other register reads as in release
+1.2. The canceller now follows the specified DCD arithmetic in every row, so
+its residuals converge as the specification states (Canceller arithmetic,
+section Convergence). A word that finds the sample FIFO full now also drops
+the rest of its set, and DROPPED_SETS counts the partial set
+(Interface, section Samples).
+
+Releases 1.0 to 1.2-hs carry both faults. Their canceller can step the wrong
+tap after an update at coordinate 255 and then converge far less than
+specified, and with a sample FIFO that fills they can process a set whose
+hydrophone and reference words come from different samples. Neither shows at
+the ports until it happens, and no register setting avoids the first. A front
+end that never lets the FIFO fill avoids the second.
+
+Scan
+~~~~
+
+The chains hold the registers of release 1.2 and four more: three bits of the
+sequencer's row tags on the ungated chain 4, and the sample FIFO's drop flag
+on chain 5. scan_out is held at 0 outside shift by an AND with scan_en.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - region
+     - registers in 1.2-hs
+     - registers in 1.3
+   * - 0
+     - clk_dsp
+     - filter
+     - 818
+     - 818
+   * - 1
+     - clk_dsp
+     - filter
+     - 819
+     - 819
+   * - 2
+     - clk_dsp
+     - update
+     - 1,454
+     - 1,454
+   * - 3
+     - clk_dsp
+     - equalizer
+     - 929
+     - 929
+   * - 4
+     - clk_dsp
+     - ungated
+     - 841
+     - 844
+   * - 5
+     - clk_fe
+     -
+     - 630
+     - 631
+   * - 6
+     - clk_reg
+     -
+     - 344
+     - 344
+   * - 7
+     - clk_rec
+     -
+     - 274
+     - 274
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 carries the spare cells of release 1.2-hs, placed by the flow in
+the same groups, types and counts (section Release 1.2-hs, Spare cells).
+``make r13-spare-check`` counts them in the final layout.
+
+Views
+~~~~~
+
+``make views-r13`` makes the views of release 1.3 with the rules of ``make
+views`` into build/garonne_sic_r13/views, and copies the timing models and
+the abstract into views/1.3. The abstract has the pins and outline of release
+1.2, which ``make r13-pins-check`` compares. The timing models agree with
+flat timing of the layout within 5.1 ps in every port group (scan_out setup
+in shift), and the stand-alone SDCs with the flow's constraints within
+0.9 ps (run r13-1).

@@ -4,7 +4,7 @@ Interface
 garonne_sic has four clock domains and five interfaces. Every port is a plain
 scalar or vector, and every data port is registered close to its pin.
 
-This specification covers releases 1.0, 1.1, 1.1-lp, 1.2 and 1.2-hs. Release 1.1
+This specification covers releases 1.0, 1.1, 1.1-lp, 1.2, 1.2-hs and 1.3. Release 1.1
 adds a counter clear and a version register (see Counter clear) and keeps the
 ports, timing budgets and every other behaviour of release 1.0. It is made as
 a change on the release 1.0 layout. Release 1.1-lp is release 1.1 laid out
@@ -15,6 +15,11 @@ of release 1.1. It is made in the metal layers of the release 1.1 layout.
 Release 1.2-hs is release 1.2 for a clk_dsp of 7.692 ns (130 MHz), laid out
 again. It behaves as release 1.2, and where this specification gives a time
 that follows from the clk_dsp period, the grade's value is given beside it.
+Release 1.3 is release 1.2 with two faults mended and VERSION 0x0103, laid
+out again. In releases 1.0 to 1.2-hs the DCD update can give one row the
+wrong sign (Canceller arithmetic, section DCD update), and a partial set can
+be completed with words of a later sample after words are lost at a full
+sample FIFO (see Samples).
 
 Ports
 -----
@@ -249,7 +254,11 @@ Channels 0 to 7 are the hydrophones and channel 8 is the projector reference.
 re and im are two's complement. Words are written into a 16-word asynchronous
 FIFO on every clk_fe edge at which fe_valid is 1; the 16 words include the
 one presented to the clk_dsp side. A word that finds the FIFO full is
-discarded.
+discarded, and from release 1.3 so is every later word up to the next
+channel 0 that finds room, so that the partial set ends there as a restart.
+A set whose channel 0 finds the FIFO full is then lost whole and not counted.
+Releases 1.0 to 1.2-hs discard only the word that finds the FIFO full, and a
+partial set can then be completed by the later channels of another sample.
 
 The clk_dsp side reads the FIFO into a staging buffer and checks the order:
 
@@ -461,6 +470,8 @@ reads 0. VERSION reads the release of the block:
      - 0x0101
    * - 1.2 and 1.2-hs
      - 0x0102
+   * - 1.3
+     - 0x0103
 
 Releases 1.1 and 1.1-lp read the same value because they have the same
 function and register map, and so do releases 1.2 and 1.2-hs. Firmware that

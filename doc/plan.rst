@@ -522,3 +522,57 @@ registers with D tied low and the reset tied off, on their region's gated
 clock. The spares stay at their places while the placer spreads the other
 cells, and are legalized with them. The registers join their region's chain
 and tree like their neighbours, and every spare counts in utilization.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with two faults mended, and VERSION (0x15) reads
+0x0103. Releases 1.0 to 1.2-hs carry both faults. The register map, the
+residual output, the outline, pins and pin order, the modes, the scan ports
+and chain clocks, and the recording bus at two clk_rec cycles are those of
+release 1.2, so release 1.3 replaces it at the chip level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - releases 1.0 to 1.2-hs
+     - release 1.3
+   * - sign sigma of a DCD row
+     - formed in the update lanes' first stage from the coordinate register,
+       which the next update's fetch replaces one cycle after the last row is
+       issued, so rows 254 and 255 of an update that another update follows
+       compare with the next coordinate
+     - formed when the row is issued and carried in the row's pipeline tag
+   * - address of tap p for the update's read and write
+     - taken from the coordinate register one cycle after the last row is
+       issued
+     - taken when the last row is issued
+   * - words after one lost at a full sample FIFO
+     - written, so a partial set can be completed by the later channels of
+       another sample
+     - dropped by the write side up to the next channel 0 that finds room,
+       which ends the partial set as a restart
+
+The first fault shows in the leakage case of Canceller arithmetic, section
+Convergence, once coordinate 254 is chosen after row 254 took the wrong sign,
+and the residuals then depart from the specified arithmetic. The second needs
+the sample FIFO to fill, which happens only when sets arrive faster than
+they are processed. The row pipeline of release 1.3 reads no state that a
+later pass or update replaces: every other value that a row uses after its
+issue (lag distance, memory addresses, hydrophone group, steps and their
+signs) was already taken at issue, carried in the tag, or held until the
+last row has used it. The changes add four registers, three tag bits in the
+ungated sequencer and the write side's drop flag on clk_fe.
+
+A metal change of release 1.2 cannot carry them, since its spare registers
+stand on the gated clocks of the three regions and none on clk_fe or the
+ungated clk_dsp tree. Release 1.3 is therefore laid out again from the 1.2
+copy with the patches in eco/1.3, with the constraints and flow of release
+1.0 at 118 MHz, the spare cells of release 1.1 placed by the flow as in
+release 1.2-hs (flow/variant_r13.tcl), and the pins and pin order of release
+1.2's abstract. The trim stage of release 1.1-lp then runs on the routed
+database and moves each memory clock pin that the sign-off's extraction puts
+within 5 ps of its region's range, so that every memory pin stays inside
+its region's register range at both corners. Release 1.3 has its own
+sign-off configuration, garonne_sic_r13, with the limits of release 1.0.

@@ -154,6 +154,11 @@ One update of group g does the following, with R_pp = Re l_0:
    where a term whose part took no step is 0. The signs are applied after
    the shift, so each shifted value is of the lag as stored.
 
+Releases 1.0 to 1.2-hs depart from step 4 in an update that another update
+of the same set follows. They take sigma for rows 254 and 255 from the next
+update's coordinate, so row 254 gets the wrong sign whenever exactly one of
+the two coordinates is 255. Release 1.3 follows step 4 in every row.
+
 The shift of -7 aligns the units: a tap step of 2^t LSBs (2^(t-15)) times a
 lag of 2^23 product units gives 2^(t+8) product units, which are 2^(t-7)
 residual LSBs at 2^15 product units each. The test 2 abs(v) > T_t is the
