@@ -361,3 +361,13 @@ cell area without fill.
      - 0
      - 0.887
      - signoff-10.rst
+   * - r13-1
+     - d023859
+     - release 1.3: bench cases fail on the 1.2 RTL and pass on 1.3 at two and three MAC lanes; first layout failed the clock report (u_res4 1 ps after its region's range); trim stage lifted three memory pin groups; make r13-signoff: SIGNOFF PASS, 31 passed, every project step passed
+     - +0.568
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 0.891
+     - r13-1.rst

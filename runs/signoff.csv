@@ -69,3 +69,17 @@ garonne_sic_lp,setup_slack_ns,0.483189
 garonne_sic_lp,synth_cells,43208
 garonne_sic_lp,timed_endpoints,29796
 garonne_sic_lp,wire_length_um,3.75344e+06
+garonne_sic_r13,bench_update_cycles,4180
+garonne_sic_r13,cell_area_um2,891137
+garonne_sic_r13,core_area_um2,4.22474e+06
+garonne_sic_r13,die_area_um2,4.31691e+06
+garonne_sic_r13,excepted_endpoints,1308
+garonne_sic_r13,exceptions,28
+garonne_sic_r13,hold_slack_ns,0.054947
+garonne_sic_r13,max_delays_ns,139.854
+garonne_sic_r13,period_ns,8.474
+garonne_sic_r13,power_mw,51.8378
+garonne_sic_r13,setup_slack_ns,0.567928
+garonne_sic_r13,synth_cells,46978
+garonne_sic_r13,timed_endpoints,28294
+garonne_sic_r13,wire_length_um,3.86315e+06
