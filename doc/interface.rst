@@ -256,7 +256,8 @@ FIFO on every clk_fe edge at which fe_valid is 1; the 16 words include the
 one presented to the clk_dsp side. A word that finds the FIFO full is
 discarded, and from release 1.3 so is every later word up to the next
 channel 0 that finds room, so that the partial set ends there as a restart.
-A set whose channel 0 finds the FIFO full is then lost whole and not counted.
+A set whose channel 0 finds the FIFO full is then lost whole and not counted,
+and a FIFO clear by either reset also ends the dropping.
 Releases 1.0 to 1.2-hs discard only the word that finds the FIFO full, and a
 partial set can then be completed by the later channels of another sample.
 

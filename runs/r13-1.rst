@@ -158,5 +158,18 @@ balance buffers each and their registers now arrive last (2.407 ns). The
 tree buffers draw 13.25 mW against 11.81 in 1.2. No change was made for
 this, since every limit holds; it stands as a weakness in the README.
 
+Release run
+-----------
+
+Release run release-10 (``signoff run signoff/garonne_sic_r13.toml --release``
+in a folder of its own) judged the same build at commit fb597ac, which
+becomes release 1.3::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS garonne_sic_r13: 32 passed; not applicable: frozen, levels
+
+It took 20 minutes. CI (``.ci/run`` with an empty HOME in a fresh clone of
+fb597ac) passed 23 of 23 steps in 826 s.
+
 Not run here: ``make signoff`` of all six releases from an empty build
 folder, and the release runs of the earlier releases.

@@ -371,3 +371,13 @@ cell area without fill.
      - 0
      - 0.891
      - r13-1.rst
+   * - release-10
+     - fb597ac
+     - release run of 1.3 on the r13-1 build: SIGNOFF PASS, 32 passed, 20 min
+     - +0.568
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 0.891
+     - r13-1.rst
