@@ -171,5 +171,16 @@ becomes release 1.3::
 It took 20 minutes. CI (``.ci/run`` with an empty HOME in a fresh clone of
 fb597ac) passed 23 of 23 steps in 826 s.
 
-Not run here: ``make signoff`` of all six releases from an empty build
-folder, and the release runs of the earlier releases.
+Rebuild from an empty build folder
+----------------------------------
+
+``make signoff-layouts`` in a fresh clone of commit 296bc4c with an empty
+build folder built all six layouts in 750 s. The final DEF and routed
+netlist of release 1.3 equal those that runs r13-1 and release-10 judged,
+byte for byte, and so do those of releases 1.0 and 1.1 built in this
+session. The rebuilt 1.1 and 1.1-lp layouts match the fingerprints of their
+releases (eco2-base-check, lp-rebuild-check). CI on 296bc4c passed 23 of 23
+in 694 s.
+
+Not run here: ``make signoff`` of all six releases to its end, and the
+release runs of the earlier releases.

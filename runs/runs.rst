@@ -381,3 +381,13 @@ cell area without fill.
      - 0
      - 0.891
      - r13-1.rst
+   * - rebuild-1
+     - 296bc4c
+     - make signoff-layouts from an empty build: six layouts in 750 s; 1.3's final DEF and netlist equal r13-1's, 1.1 and 1.1-lp match their fingerprints
+     -
+     -
+     -
+     -
+     -
+     -
+     - r13-1.rst
