@@ -140,6 +140,7 @@ include flow/eco2.mk
 include flow/spares.mk
 include flow/hs.mk
 include flow/r13.mk
+include tests/convergence/convergence.mk
 
 # equivalence of the placed and stitched netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
@@ -289,7 +290,7 @@ power-breakdown-case:
 # copy through placement; the ECO stages of 1.1 and 1.2 and the layouts of the earlier releases run in
 # make signoff alone
 CI_STEPS := vectors-check model-check rtl-lint bench proofs proofs-case rc-check route-overflow-case \
-  r13-source r13-ci-rtl-lint r13-vectors-check r13-bench r13-bench-lanes r13-synth r13-ci-reset-known r13-ci-reset-known-case \
+  r13-source r13-ci-rtl-lint r13-vectors-check r13-bench r13-bench-lanes r13-convergence r13-synth r13-ci-reset-known r13-ci-reset-known-case \
   r13-place r13-floorplan-check r13-floorplan-check-case r13-ci-scan-flush r13-ci-scan-flush-case r13-equivalence r13-early
 
 ci:

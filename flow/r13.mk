@@ -127,7 +127,8 @@ R13_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 R13_SIGNOFF_STEPS := views-r13 r13-signoff-run r13-power-breakdown r13-routed-equivalence r13-final-timing \
   r13-clock-report-final r13-clock-report-case r13-clock-report-enable-case r13-scan-flush r13-scan-flush-case \
   r13-reset-known r13-reset-known-case r13-floorplan-check r13-floorplan-check-case r13-gds-check r13-spare-check \
-  r13-spare-check-case r13-pins-check r13-pins-check-case r13-bench-lanes r13-bench-on-1.2
+  r13-spare-check-case r13-pins-check r13-pins-check-case r13-bench-lanes r13-bench-on-1.2 r13-convergence \
+  r13-convergence-on-1.2
 
 .PHONY: r13-signoff r13-signoff-run r13-power-breakdown r13-clock-report-case r13-clock-report-enable-case \
   r13-scan-flush r13-scan-flush-case r13-reset-known r13-reset-known-case r13-floorplan-check-case r13-gds-check \

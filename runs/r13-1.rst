@@ -40,10 +40,27 @@ Verilator time, because the DCD case needs 255 sets before coordinate 255 can
 be chosen, and all twelve runs together from 14.5 to 21.0 s.
 
 Not checked by the bench: the convergence figure of the specification's
-leakage case (at least 20 dB in 2,000 sets), which needs about 2,000 sets;
-an update at another coordinate followed by one at 255 (the case has 255
-first); and the FIFO's depth, which the full-FIFO case assumes (16 words)
-and would fail on rather than pass.
+leakage case (at least 20 dB in 2,000 sets), which needs about 2,000 sets
+and more than the bench's time; an update at another coordinate followed by
+one at 255 (the case has 255 first); and the FIFO's depth, which the
+full-FIFO case assumes (16 words) and would fail on rather than pass.
+
+The convergence figure is covered by a run of its own, added after the
+release commit (``make r13-convergence``, tests/convergence): the leakage
+case of the model check, 2,000 spaced sets, every residual word compared
+with the release copy's model, with two and three MAC lanes. Its case has 21
+sets in which coordinate 255 stands beside another coordinate, in either
+order::
+
+  1.3, 2 lanes  residual power of the last 200 sets falls by 36.6 dB below the hydrophones (20.0 dB needed)
+  1.3, 3 lanes  residual power of the last 200 sets falls by 36.6 dB below the hydrophones (20.0 dB needed)
+  1.2, 2 lanes  first mismatch at set 630, hydrophone 4: 0xff4ffeb4, expected 0xff35fe22
+                residual power of the last 200 sets falls by 9.0 dB below the hydrophones (20.0 dB needed)
+
+Each run takes about 25 s. Building the case showed that the model check fed
+the model ten reference values above 16 bits (33,902 at sample 534), which
+no sample word can carry; its reference is now limited to 16 bits, and its
+figure for the case moved from 36.9 to 36.6 dB.
 
 Layouts
 -------

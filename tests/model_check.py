@@ -24,7 +24,8 @@ def check(condition, text):
 
 
 def asymmetric_reference(rng, count, power):
-    """Complex AR(1) reference with pole 0.8 exp(j pi/3), mean |x|^2 = power."""
+    """Complex AR(1) reference with pole 0.8 exp(j pi/3), mean |x|^2 = power, limited to the 16 bits of a
+    sample word, since at -6 dBFS a few peaks lie above full scale."""
     pole = 0.8 * np.exp(1j * np.pi / 3)
     noise = rng.normal(size=count + 500) + 1j * rng.normal(size=count + 500)
     x = np.zeros(count + 500, complex)
@@ -32,7 +33,9 @@ def asymmetric_reference(rng, count, power):
         x[n] = pole * x[n - 1] + noise[n]
     x = x[500:]
     x *= np.sqrt(power / np.mean(np.abs(x) ** 2))
-    return np.round(x.real).astype(int) + 1j * np.round(x.imag).astype(int)
+    re = np.clip(np.round(x.real), -32768, 32767).astype(int)
+    im = np.clip(np.round(x.imag), -32768, 32767).astype(int)
+    return re + 1j * im
 
 
 def leakage(rng, hydrophones):
