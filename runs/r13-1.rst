@@ -199,5 +199,14 @@ session. The rebuilt 1.1 and 1.1-lp layouts match the fingerprints of their
 releases (eco2-base-check, lp-rebuild-check). CI on 296bc4c passed 23 of 23
 in 694 s.
 
+``make signoff SIGNOFF_FLAGS=--record`` then ran on that build (run
+signoff-11) from 09:37 and was stopped at 11:58, in its third sign-off run,
+since it would not end within the session. The views of all six releases
+passed, and so did 1.2's base checks. The sign-off runs of release 1.0
+(SIGNOFF PASS, 31 passed; its listed reset check open) and release 1.2-hs
+(SIGNOFF PASS, 30 passed) passed with every step of their lanes; the runs of
+1.1, 1.2, 1.1-lp and 1.3 had not ended or started. Each whole sign-off took
+40 to 85 minutes there, beside the lanes' other steps.
+
 Not run here: ``make signoff`` of all six releases to its end, and the
 release runs of the earlier releases.

@@ -391,3 +391,13 @@ cell area without fill.
      -
      -
      - r13-1.rst
+   * - signoff-11
+     - 296bc4c
+     - make signoff of six releases from the rebuild-1 build, stopped at 2 h 21 min in its third sign-off run (1.1), since it would not end within the session; views of all six passed; 1.0 SIGNOFF PASS (reset check open, listed) and 1.2-hs SIGNOFF PASS with every lane step
+     - +0.623 / +0.115
+     - 0
+     - +0.050 / +0.053
+     - 0
+     - 0
+     -
+     - r13-1.rst
